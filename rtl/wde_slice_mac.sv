@@ -72,7 +72,7 @@ module wde_slice_mac (
 
   logic               mu_clk;
   logic               mu_valid_q;
-  logic signed [16:0] mu_pair_sum_q [PAIRS];
+  logic [PAIRS-1:0][16:0] mu_pair_sum_q;  // packed, so that synthesis keeps the register names
   logic [15:0]        mu_scale_q;
   logic               mu_group_end_q;
   logic               mu_pass_end_q;
@@ -114,7 +114,7 @@ module wde_slice_mac (
 
   always_comb begin
     for (int k = 0; k < PAIRS; k++) begin
-      term[k] = 18'(mu_pair_sum_q[k]);
+      term[k] = 18'($signed(mu_pair_sum_q[k]));
     end
     {level_1[1], level_1[0]} = compress(term[0], term[1], term[2]);
     {level_1[3], level_1[2]} = compress(term[3], term[4], term[5]);

@@ -12,3 +12,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r03", "973a606 (scratch)", "placement", "+23.4", "0", "", "", "", "", "r03_stall_fix.rst"
    "r04", "acec891", "placement", "-25.3", "-151.7", "-11.9 (before repair)", "", "", "10,295", "r04_placement.rst"
    "r05", "acec891, 182607c", "final (GDS)", "-4.4 (sign-off)", "-9.5 (sign-off)", "-43.9 (sign-off, FF)", "0", "0", "11,715", "r05_route.rst"
+   "r06", "acec891, 182607c", "full sign-off of r05", "-4.4 (sign-off)", "-9.5 (sign-off)", "-43.9 (sign-off, FF)", "0", "0", "11,556", "r06_full_signoff.rst"

@@ -2,10 +2,14 @@ include = "signoff/wde.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results; another folder with the same three files is judged with -D results=FOLDER.
+[vars]
+results = "build/flow/results/asap7/wde/base"
+
 [files]
-synth = "build/flow/results/asap7/wde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wde/base/6_final.odb"
-gds = "build/flow/results/asap7/wde/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MACROS
 [[macro]]
