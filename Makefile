@@ -67,8 +67,11 @@ clock-report: final
 	      CLOCK_WORK=$(CLOCK_WORK) CLOCK_EXTRA_SDC=$(abspath $(CLOCK_EXTRA_SDC)) \
 	      > $(CLOCK_WORK)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -m 10 "^FAIL \|^Error" $(CLOCK_WORK)/$${mode}_$${corner}.log; \
-	    grep "^CLOCK [a-z]\|^SLEW " $(CLOCK_WORK)/$${mode}_$${corner}.log \
-	      || { echo "no figures for $$mode at $$corner"; status=1; }; \
+	    for figure in "CLOCK clk" "CLOCK pclk" "BRANCHES clk" "SLEW clk" "SLEW pclk"; do \
+	      grep -q "^$$figure " $(CLOCK_WORK)/$${mode}_$${corner}.log \
+	        || { echo "no $$figure figures for $$mode at $$corner"; status=1; }; \
+	    done; \
+	    grep "^CLOCK [a-z]\|^BRANCHES \|^SLEW " $(CLOCK_WORK)/$${mode}_$${corner}.log; \
 	    grep "^CLOCK REPORT" $(CLOCK_WORK)/$${mode}_$${corner}.log || status=1; \
 	  done; \
 	done; \
@@ -91,8 +94,28 @@ views: final
 early: place
 	signoff run signoff/wde.toml --early $(RESULTS)/3_place.odb
 
+# The command's verdict, then each project check on the same build. A check passes only on its own PASS line
+# with its figure. A failing check is open when signoff/pending has a row under its name, as the command
+# treats its own items, and fails the target otherwise.
+CHECK_LOGS = $(BUILD)/checks
+PROJECT_CHECKS = check-floorplan:PASS.utilization check-supply:PASS.supply_pins xcheck:XCHECK.PASS \
+                 scan-shift:SCAN.SHIFT.PASS slvt-share:SLVT.SHARE.PASS clock-report:CLOCK.REPORT.PASS
+
 signoff: final
-	signoff run signoff/wde.toml
+	mkdir -p $(CHECK_LOGS)
+	status=0; \
+	signoff run signoff/wde.toml -j $(NUM_CORES) --record || status=1; \
+	for entry in $(PROJECT_CHECKS); do \
+	  check=$${entry%%:*}; figure=$${entry#*:}; log=$(CHECK_LOGS)/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1 && grep -q "^$$figure" $$log; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "OPEN  $$check ($$log)"; \
+	  else \
+	    echo "FAIL  $$check ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # PLACED DESIGN CHECKS
 check-floorplan: place

@@ -74,9 +74,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 # Repair at global route added 4,800 buffers in 1,900 rounds without moving the worst hold slack (-20.8 ps on
-# scan inputs behind 177 ps of gated-to-free clock skew), so it is skipped. The routed ECO stage owns those
-# endpoints.
+# a scan input), so it is skipped. The routed ECO below owns the hold misses.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ROUTED ECO
+# After the detailed route, eco.tcl times the layout with extracted parasitics and mends what the
+# estimates hid. Hold aims 12 ps above zero, which covers the difference between this extraction and
+# sign-off's on the r05 layout.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco.tcl
+export ECO_HOLD_MARGIN = 12
+export ECO_SETUP_MARGIN = 5
 
 # FINISHING
 # Filler cells close every row after routing. Metal fill stays off, because the platform gives the flow no

@@ -110,13 +110,17 @@ proc liberty_limit {pin} {
 
 # TREE
 # Walk from the clock pin through buffers, inverters and clock gates down to register and macro clock pins.
+# Each sink is marked as gated when a clock gate lies on its branch.
 proc tree {port_name} {
     set block [ord::get_db_block]
     set nets [list [[$block findBTerm $port_name] getNet]]
+    set behind_gate [list 0]
     set cells {}
     set sinks {}
+    set gated_sinks {}
     for {set index 0} {$index < [llength $nets]} {incr index} {
         set net [lindex $nets $index]
+        set gated [lindex $behind_gate $index]
         foreach term [$net getITerms] {
             if {[$term getIoType] ne "INPUT"} {
                 continue
@@ -130,18 +134,21 @@ proc tree {port_name} {
             }
             if {[$inst isBlock] || [get_property $pin is_register_clock]} {
                 lappend sinks $pin
+                lappend gated_sinks $gated
                 continue
             }
             lappend cells $pin
+            set gate [string match ICG* [[$inst getMaster] getName]]
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend cells [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
                     lappend nets [$output getNet]
+                    lappend behind_gate [expr {$gated || $gate}]
                 }
             }
         }
     }
-    return [list $nets $cells $sinks]
+    return [list $nets $cells $sinks $gated_sinks]
 }
 
 proc figure {value} {
@@ -150,20 +157,25 @@ proc figure {value} {
 
 # FIGURES
 foreach clock {clk pclk} {
-    lassign [tree $clock] nets cells sinks
+    lassign [tree $clock] nets cells sinks gated_sinks
     if {[llength $sinks] == 0} {
         fail "$clock reaches no register"
         continue
     }
 
     set arrivals {}
-    foreach pin $sinks {
+    set branch_arrivals {0 {} 1 {}}
+    foreach pin $sinks gated $gated_sinks {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
             fail "$clock has no arrival at [get_full_name $pin]"
             continue
         }
         lappend arrivals $arrival
+        dict lappend branch_arrivals $gated $arrival
+    }
+    if {[llength $arrivals] == 0} {
+        continue
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set earliest [tcl::mathfunc::min {*}$arrivals]
@@ -171,6 +183,21 @@ foreach clock {clk pclk} {
     puts "CLOCK $clock mode $mode corner $corner sinks [llength $sinks] buffers_and_gates\
         [expr {[llength $cells] / 2}] insertion_min [figure $earliest] insertion_mean [figure $mean]\
         insertion_max [figure $latest] skew [figure [expr {$latest - $earliest}]]"
+
+    # GATED AGAINST FREE BRANCHES
+    set branch_figures {}
+    foreach {gated label} {1 gated 0 free} {
+        set values [dict get $branch_arrivals $gated]
+        if {[llength $values] == 0} {
+            append branch_figures " ${label}_sinks 0"
+            continue
+        }
+        set branch_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        append branch_figures " ${label}_sinks [llength $values] ${label}_min\
+            [figure [tcl::mathfunc::min {*}$values]] ${label}_mean [figure $branch_mean]\
+            ${label}_max [figure [tcl::mathfunc::max {*}$values]]"
+    }
+    puts "BRANCHES $clock mode $mode corner $corner$branch_figures"
 
     set checked 0
     set worst_slack ""
