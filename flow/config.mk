@@ -56,6 +56,9 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
+# Repair after placement keeps slews 20% under the limit, because routed nets came out longer than their
+# estimates and left 50 pins over it in r05.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 
