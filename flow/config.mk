@@ -87,6 +87,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 5
+export ECO_SLEW_MARGIN = 20
 
 # FINISHING
 # Filler cells close every row after routing. Metal fill stays off, because the platform gives the flow no

@@ -38,8 +38,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# repair_design judges slew on estimates only, so it runs on placement estimates with the flow's margin,
+# and the extracted parasitics are read again for setup and hold.
 global_route -start_incremental
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 

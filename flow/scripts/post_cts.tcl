@@ -70,6 +70,10 @@ report_worst_slack -min
 # The flow's constraints leave scan_en free, so this one pass covers both modes, setup at the slow corner
 # and hold at both.
 repair_timing_helper
+
+# Setup repair removes buffers from the scan-enable tree, whose paths it times at 1 GHz, and left a 74-load
+# net whose routed slew was 426 ps. Slew and capacitance are repaired again with the flow's margins.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
