@@ -1,9 +1,9 @@
 # ROUTED ECO
 # The routed layout is timed with extracted parasitics, as sign-off times it, and the misses that the
-# estimates hid are mended in place: hold buffers, resized cells and buffered slews. Only the nets that
-# these changes touch are routed again, in the same session as the first detailed route, because a
-# detailed route started afresh on the loaded database flagged the whole layout (1.9 million violations)
-# and stopped with a segmentation fault.
+# estimates hid are mended in place: hold buffers, resized cells and buffered slews. The touched nets are
+# routed globally again, and the detailed route runs once more, in the same session as the first, because
+# one started afresh on the loaded database flagged the whole layout (1.9 million violations) and stopped
+# with a segmentation fault.
 set block [ord::get_db_block]
 
 proc extract_and_read {spef} {
@@ -91,7 +91,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $changed_nets {
+
+# The router is given no wire to start from. Run r09 kept the unchanged nets' wires, and the router's second
+# pass over them left 25,000 rule violations (minimum area on M2, corner spacing on M3) that it did not
+# report itself.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
