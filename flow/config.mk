@@ -81,10 +81,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED ECO
-# After the detailed route, eco.tcl times the layout with extracted parasitics and mends what the
-# estimates hid. Hold aims 12 ps above zero, which covers the difference between this extraction and
-# sign-off's on the r05 layout.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco.tcl
+# Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, mends what the
+# estimates hid and routes the layout again. Hold aims 12 ps above zero, which covers the difference
+# between this extraction and sign-off's on the r05 layout.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 20

@@ -13,3 +13,7 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r04", "acec891", "placement", "-25.3", "-151.7", "-11.9 (before repair)", "", "", "10,295", "r04_placement.rst"
    "r05", "acec891, 182607c", "final (GDS)", "-4.4 (sign-off)", "-9.5 (sign-off)", "-43.9 (sign-off, FF)", "0", "0", "11,715", "r05_route.rst"
    "r06", "acec891, 182607c", "full sign-off of r05", "-4.4 (sign-off)", "-9.5 (sign-off)", "-43.9 (sign-off, FF)", "0", "0", "11,556", "r06_full_signoff.rst"
+   "r07", "4768b34 (scratch)", "ECO on r05, fresh session (failed)", "", "", "", "", "1,926,412 (router)", "", "r07_eco_fresh_session.rst"
+   "r08", "4768b34 (scratch)", "ECO on r05, in the route session", "+5.6 (flow)", "0", "+10.4 (flow)", "0", "0 (router)", "", "r08_eco_in_route.rst"
+   "r09", "4768b34, c5fa0cd", "make signoff, clean checkout", "+6.6 (sign-off)", "0", "+10.9 (sign-off)", "0", "24,799 (sign-off)", "11,621", "r09_make_signoff.rst"
+   "r10", "afe80d4", "final, make signoff", "+7.2 (sign-off)", "0", "+7.2 (sign-off)", "0", "25,123 (sign-off)", "11,620", "r10_eco_guides.rst"

@@ -1,9 +1,9 @@
 # ROUTED ECO
 # The routed layout is timed with extracted parasitics, as sign-off times it, and the misses that the
 # estimates hid are mended in place: hold buffers, resized cells and buffered slews. The touched nets are
-# routed globally again, and the detailed route runs once more, in the same session as the first, because
-# one started afresh on the loaded database flagged the whole layout (1.9 million violations) and stopped
-# with a segmentation fault.
+# routed globally again, every signal wire is removed, and the detailed route starts afresh from the guides,
+# in this session of its own. A second detailed route in the session of the first (runs r09 and r10) ended
+# clean by its own count, but its layout broke 24,000 rules at sign-off and lost 10 shapes from the GDS.
 set block [ord::get_db_block]
 
 proc extract_and_read {spef} {
@@ -37,10 +37,42 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
+# Global routing follows every change from here on.
+global_route -start_incremental
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a clock buffer of its own, fed from the input of the leaf buffer that the tree script hung
+# it on, so that the macro's pin and wire stay off the registers' leaf net. Both activation banks on one
+# leaf gave two registers a clock slew of 80 ps at TT against sign-off's 60 ps (run r10).
+set units [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set feed [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {int($x - 3 * $units)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    assign_ndr -ndr clock_spacing -net sram_clock_$index
+    puts "SRAM [$inst getName] clock on its own buffer, fed from [$feed getName]"
+    incr index
+}
+global_connect
+
 # REPAIR
 # repair_design judges slew on estimates only, so it runs on placement estimates with the flow's margin,
 # and the extracted parasitics are read again for setup and hold.
-global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 foreach corner {slow fast} {
@@ -92,9 +124,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The router is given no wire to start from. Run r09 kept the unchanged nets' wires, and the router's second
-# pass over them left 25,000 rule violations (minimum area on M2, corner spacing on M3) that it did not
-# report itself.
+# The router is given no wire to start from. With the old wires kept (run r07), it flagged 1.9 million
+# violations and crashed.
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -109,7 +140,8 @@ puts "ECO changes: $new_cells new cells, $resized_cells resized, $moved_cells mo
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route {*}$::all_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
     error "ECO left unrouted nets"
 }
