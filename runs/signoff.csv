@@ -1,16 +1,16 @@
 name,figure,value
 wde,bench_pass_cycles,576
 wde,bench_stall_cycles,0
-wde,cell_area_um2,11555.8
-wde,core_area_um2,31898.3
-wde,die_area_um2,32690.4
+wde,cell_area_um2,11626.9
+wde,core_area_um2,31760.6
+wde,die_area_um2,32551
 wde,excepted_endpoints,388
 wde,exceptions,10
-wde,hold_slack_ns,-0.043873
+wde,hold_slack_ns,0.003543
 wde,max_delays_ns,1.5
 wde,period_ns,1
-wde,power_mw,63.5678
-wde,setup_slack_ns,-0.00438
-wde,synth_cells,81821
+wde,power_mw,63.5265
+wde,setup_slack_ns,0.006189
+wde,synth_cells,81236
 wde,timed_endpoints,35038
-wde,wire_length_um,394991
+wde,wire_length_um,389347

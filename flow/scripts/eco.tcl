@@ -2,8 +2,11 @@
 # The routed layout is timed with extracted parasitics, as sign-off times it, and the misses that the
 # estimates hid are mended in place: hold buffers, resized cells and buffered slews. The touched nets are
 # routed globally again, every signal wire is removed, and the detailed route starts afresh from the guides,
-# in this session of its own. A second detailed route in the session of the first (runs r09 and r10) ended
-# clean by its own count, but its layout broke 24,000 rules at sign-off and lost 10 shapes from the GDS.
+# in this session of its own.
+#
+# The extraction rewrites the routed wires in the database. Extracting the final layout here (runs r09 to
+# r11) left it with 24,000 rule violations at sign-off and shapes missing from the GDS, so the extracted
+# timing after the ECO comes from the final report, in a session that writes nothing.
 set block [ord::get_db_block]
 
 proc extract_and_read {spef} {
@@ -145,7 +148,3 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::e
 if {![design_is_routed]} {
     error "ECO left unrouted nets"
 }
-
-# TIMING AFTER
-extract_and_read $::env(RESULTS_DIR)/5_2_eco_after.spef
-report_eco_timing after
