@@ -7,7 +7,7 @@ registers are in *Weight dot engine: interface*.
 Placement and pins
 ------------------
 
-The macro is 145.9 x 218.7 um of core (run r04), long side north-south. Its pins follow the data flow:
+The macro is 145.6 x 218.2 um of core (run r09), long side north-south. Its pins follow the data flow:
 
 * activation ingress (``act_*``) on the west edge, next to the activation banks;
 * weight fill (``wt_*``) on the north edge, each lane's 34 pins above its own ring column, lane 0 west;

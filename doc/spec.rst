@@ -326,3 +326,12 @@ Every macro has a 2 um halo. Rails on M1 and M2 follow the rows. Straps on M9 (v
 carry the supplies and reach the rails and the SRAMs' M4 pins by via stacks, so M3 to M7 stay free for
 signals. M8 runs parallel to the rails, so the rails are fed only by M9, and every channel between macros has
 its own M9 VDD and VSS straps. The M9 straps are the block's supply pins and its feed points.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit be15c39. The last change before the freeze came from the first full sign-off run (run r06),
+whose equivalence check could not pair the multiply stage's pair-sum registers with the RTL, so that array
+is now declared packed. From here an RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason. A change asked for after hand-off is made as an ECO on the frozen
+database, with the RTL change kept as a patch.

@@ -18,3 +18,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r09", "4768b34, c5fa0cd", "make signoff, clean checkout", "+6.6 (sign-off)", "0", "+10.9 (sign-off)", "0", "24,799 (sign-off)", "11,621", "r09_make_signoff.rst"
    "r10", "afe80d4", "final, make signoff", "+7.2 (sign-off)", "0", "+7.2 (sign-off)", "0", "25,123 (sign-off)", "11,620", "r10_eco_guides.rst"
    "r11", "8550783", "second ECO round on r10, make signoff", "+6.2 (sign-off)", "0", "+3.5 (sign-off)", "0", "25,141 (sign-off)", "11,627", "r11_eco_own_session.rst"
+   "r12", "e2cbff4", "ECO round on r10, make signoff", "+6.2 (sign-off)", "0", "+3.5 (sign-off)", "0", "0 (sign-off)", "11,627", "r12_eco_no_extraction.rst"

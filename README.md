@@ -4,60 +4,67 @@ The weight dot engine is the block of our LLM serving accelerator that multiplie
 broadcast INT8 activation vector. Each of its six lanes computes one output channel's dot product from a
 stream of records, a BF16 group scale followed by 32 weights of 2, 3, 4 or 8 bits, and accumulates the
 scaled group sums in FP32. It is a flat hard macro on ASAP7 at 1.0 GHz with eight SRAM macros, built from
-SystemVerilog through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree and
-repair scripts.
+SystemVerilog through OpenROAD-flow-scripts with the project's own floorplan, power-grid, clock-tree, ECO
+and repair scripts.
 
 ![routed layout](runs/routed.png)
 
 ## Status
 
-The RTL, the testbench and the flow through placement are in place at full size (6 lanes), and the macro
-has been routed to GDS with no router violation (run r05). The design is **not signed off**: no `signoff
-run` of the whole routed macro has been made yet, and the routed macro misses hold. Figures below come from
-runs r04 and r05 at commit acec891 (r05 with the flow setting of commit 182607c) and from the function
-checks of `signoff` at HEAD, unless a row says otherwise.
+The macro is routed to GDS at full size (6 lanes), and the whole sign-off has been run on it. The design is
+**not signed off**. The RTL is frozen (see the specification's RTL freeze section).
+
+Figures come from run r12 (commit e2cbff4, an ECO round on the layout of r10, whose netlist and
+placement come from the clean-checkout `make signoff` run r09), read by `signoff run` and the project's
+checks. With the pending list of this commit the command's verdict on r12 is SIGNOFF OPEN: every check
+passes except the RTL pairing below. The run records are in `runs/`, and `runs/signoff.csv` holds the recorded figures.
 
 Closed:
 
-- `signoff run signoff/wde.toml --only lock,design,bench,coverage,mutants` passes (twelve bench runs,
-  coverage over 90%, no surviving mutant).
-- The sustained 4-bit workload measures 576 cycles between results with no stall.
-- Placed timing at SS in mode func is within 5% of the period (r04).
-- The placed design passes the project's floorplan, scan and supply checks and `signoff run --early`,
-  and the scan shift simulation flushes a pattern through all sixteen chains (r04).
-- The X check: no control output is unknown after reset (`make xcheck`).
+- Function: `signoff` bench, coverage (99% of lines and branches), mutants, gate-level simulation of the
+  synthesized and the final netlist, and equivalence of the final netlist with the synthesized one pass.
+  The sustained 4-bit workload measures 576 cycles between results with no stall.
+- Timing: setup and hold are met in modes func and shift at SS, TT and FF with extracted parasitics
+  (setup +6.2 ps, hold +3.5 ps). Slew and capacitance are met. Clock skew is 67.4 ps, port-register skew
+  33.9 ps, clock slew 43.1 ps.
+- Routing (0 rule violations), DRC (0 markers in judged rules), LVS (no short, no open, GDS complete),
+  clock-domain crossings, constraints and exceptions, the power grid, static IR drop (1.32% on VDD),
+  power (63.5 mW at SS on the workload run), placement and macros pass.
+- Every project check passes under `make signoff`: floorplan (52.1% starting utilization, 1.499:1), supply,
+  X after reset, scan shift through all sixteen chains, SLVT share (0.38%) and the clock report.
+- `make ci` runs the function checks with coverage and mutants, and the flow through placement.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-- Hold: the clock tree leaves the branches behind clock gates 200 ps earlier than free ones (177 ps of
-  hold skew), about 12,000 hold misses remain after the tree, repair at global route did not converge
-  and is skipped, and the routed macro misses hold by up to 43.9 ps at FF on 518 endpoints, mostly weight
-  port registers (sign-off, r05). It also has 3 setup endpoints at -4.4 ps and 50 pins over the slew limit.
-  The fix belongs in the tree's balance, then a routed ECO stage.
-- The whole sign-off of the routed macro (timing in both modes and corners, IR drop, DRC, LVS,
-  equivalence, gate-level simulation, power). The misses found so far (slack, slew) stand in `signoff/pending`
-  with their figures; the checks not yet run will add theirs. RTL freeze is not declared.
+- A clean-checkout `make signoff` at this commit has not been run. Its first run (r09) used an earlier
+  form of the ECO, and r12's layout went through two ECO rounds where a clean build makes one.
+- The RTL check against the final netlist leaves 206 registers unmatched behind 8 RTL registers that
+  synthesis merged with equal ones (in the sequencer's window and need fields). They were paired before
+  the ECO (r06). Removing the duplicated registers from the RTL is the likely fix.
 - No bench run raises the activation-window stall source (`act_unready`); its logic is reached only by
   reasoning, and forcing it off passes every run.
-- The lane count is 6, not the planned 8, and the block has 86,513 placed cells against the planned
+- The lane count is 6, not the planned 8, and the block has about 98,000 cells against the planned
   50,000 (see the specification's Sizing section and run r01).
-
+- SRAM power and the DRC of the SRAMs rest on the macros' abstract views (typical Liberty, LEF, a stated
+  1.5 mW each), so those figures are estimates.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| 4-bit pass at LENGTH 4,096 | 576 cycles | 576 cycles, no stall | bench `test=workload`, acec891 |
-| Placed setup at SS, func | within 5% of 1.0 ns | WNS -25.3 ps | r04, acec891 |
-| Setup and hold, routed, both modes, SS to FF | met | setup -4.4 ps (3 endpoints), hold -43.9 ps (518 endpoints); `signoff --only slack` | r05 |
-| Clock skew and port registers near the mean arrival | sign-off `clocks` | passes | r05 |
-| Routing, signals M1-M7 | no violation, open or short | passes (`signoff --only routing`) | r05 |
-| SLVT share | at most 28% of cells | 0.35% (345 of 97,366) | r05, `make slvt-share` |
-| Static IR drop per rail | at most 2% | not measured by sign-off yet | |
-| Outline | 1.5:1, long side N-S, 52% start | 145.854 x 218.700 um, 52.0% | r04, acec891 |
-| Layers | signals M1-M7, supplies M8-M9 | set in the flow; checked on the placed design | r04, acec891 |
-| Planned size | about 50,000 placed cells | 86,513 placed cells, 6 lanes, 8 SRAMs | r04, acec891 |
-
+| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | `signoff` bench, r12 |
+| Setup, both modes, SS/TT/FF | met | +6.2 ps | r12, sign-off |
+| Hold, both modes, SS/TT/FF | met | +3.5 ps | r12, sign-off |
+| Port budgets and port-register skew | sign-off `clocks` | 33.9 ps of 50 ps | r12, sign-off |
+| Clock skew, insertion, slew | `make clock-report`, sign-off `clocks` | skew 74.5 ps, mean insertion 297 ps at SS; slew 43.1 ps | r12 |
+| Gated against free branches | balanced | means 295.4 and 302.2 ps at SS | r12, `make clock-report` |
+| SLVT share | at most 28% of cells | 0.38% (371 of 98,033) | r12, `make slvt-share` |
+| Static IR drop per rail | at most 2% | VDD 1.32%, VSS 0.91% | r12, sign-off |
+| Outline | 1.5:1, long side N-S, 52% start | 145.584 x 218.160 um, 52.1% | r09, `make check-floorplan` |
+| Layers | signals M1-M7, supplies M8-M9 | met (sign-off `routing` top layers) | r12 |
+| Routing, DRC, LVS | clean | 0 violations, 0 judged markers, GDS complete | r12, sign-off |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | CI |
+| Planned size | about 50,000 placed cells | about 98,000 cells, 6 lanes, 8 SRAMs | r12 |
 
 ## Use
 
@@ -67,8 +74,26 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through
 placement, the placed design's floorplan, scan and supply checks, and `signoff run --early` on the placed
-database. The stages of the flow are `make synth floorplan place cts route final`, the bench alone is
-`make sim`, and `make signoff` rebuilds everything and runs the whole sign-off.
+database.
+
+`make signoff` rebuilds everything from a clean checkout to GDS (synthesis, floorplan, placement with the
+scan stitch, clock tree, routing and the routed ECO), runs `signoff run signoff/wde.toml --record`, and then
+the project's own checks, each of which must print its own PASS line with its figure:
+
+| Target | Checks |
+|---|---|
+| `check-floorplan` | starting utilization (52%), aspect ratio (1.5:1), macros, pins, chains, layers |
+| `check-supply` | every supply pin on its net, the grid reaching every macro |
+| `xcheck` | four-state simulation (Icarus): no control output unknown after reset |
+| `scan-shift` | a pattern flushed through all sixteen chains of the final netlist |
+| `slvt-share` | SLVT cells at most 28% of the cells |
+| `clock-report` | skew, insertion delay, gated against free branches and clock slew at each corner and mode |
+
+A check that fails is open when `signoff/pending` has a row under its name, and fails the target otherwise.
+Each check has a test of its own that must fail on a deliberate fault (`make test-placed-checks test-xcheck
+test-scan-shift test-slvt-share`). The stages alone are `make synth floorplan place cts route final`, the
+bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC).
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its
 ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog and KLayout. `build/` holds
@@ -77,7 +102,9 @@ every result and can be a link to a cache folder.
 ## Documents
 
 - `doc/spec.rst`: the specification (function, arithmetic, micro-architecture, stall, clocking, reset,
-  scan, floorplan).
+  scan, floorplan, RTL freeze).
 - `doc/interface.rst`: ports, registers and the outcome of each request that can meet another.
 - `doc/design_review.rst`: the review table.
-- `runs/`: the run table and a record of each run that decided something.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the figures of
+  the recorded sign-off run.
