@@ -335,3 +335,9 @@ whose equivalence check could not pair the multiply stage's pair-sum registers w
 is now declared packed. From here an RTL change needs a reason from a report, a review or a failing test,
 and its commit names that reason. A change asked for after hand-off is made as an ECO on the frozen
 database, with the RTL change kept as a patch.
+
+One change has been made since the freeze. The sign-off RTL check of runs r09 to r12 left 206 registers
+unmatched behind eight sequencer registers that duplicated others (the needs and window of a held take,
+which equal the current take's own fields, the window of a pass's first take, which equals that of the
+next advance, and the next take's valid flag). Synthesis merged each pair and kept one name, and the check
+kept the other. The sequencer now has one register for each of these values (run r13).

@@ -147,7 +147,6 @@ module wde_sequencer #(
   // what the take after the current one needs from the buffers.
   take_t next_q;
   take_t current_q;
-  logic  next_valid_q;
   logic  advance;
   logic  take_next;
   take_t upcoming;
@@ -156,7 +155,7 @@ module wde_sequencer #(
 
   // A pass's first take waits here until every refill buffer and its window
   // hold it. Later takes of a pass are checked by the stall sources.
-  assign take_next = next_valid_q && !(|start_short) && !start_unready;
+  assign take_next = next_q.valid && !(|start_short) && !start_unready;
 
   always_comb begin
     if (!advance) begin
@@ -175,13 +174,11 @@ module wde_sequencer #(
       group_q <= '0;
       window_q <= '0;
       next_q <= '0;
-      next_valid_q <= 1'b0;
       current_q <= '0;
     end else if (advance) begin
       current_q <= upcoming;
-      if (take_next || !next_valid_q) begin
+      if (take_next || !next_q.valid) begin
         next_q <= generated;
-        next_valid_q <= 1'b1;
         if (generated.pass_end) begin
           record_q <= '0;
           position_q <= '0;
@@ -232,20 +229,20 @@ module wde_sequencer #(
 
   // The needs are registered with the takes, so every source compares them
   // with its own registers and no path runs through this module twice. After
-  // an advance the next take is always valid.
+  // an advance the next take is always valid. The needs while held are the
+  // current take's own fields, and the window of a pass's first take is the
+  // same as the window_go field, so neither has a register of its own.
   logic       next_loads;
   logic       after_first;
   logic [1:0] after_need;
   logic [1:0] after_window;
   logic [2:0] after_total;
-  logic [1:0] need_held_q;
   logic [2:0] need_go_q;
   logic [2:0] need_start_q;
-  logic [2:0] window_held_q;
   logic [2:0] window_go_q;
-  logic [2:0] window_start_q;
+  logic       start_first_q;
 
-  assign next_loads = take_next || !next_valid_q;
+  assign next_loads = take_next || !next_q.valid;
   assign after_first = next_loads ? generated.first : next_q.first;
   assign after_need = next_loads ? generated.need : next_q.need;
   assign after_window = next_loads ? generated.window : next_q.window;
@@ -253,28 +250,24 @@ module wde_sequencer #(
 
   always_ff @(posedge clk) begin
     if (rst || job_clear) begin
-      need_held_q <= '0;
       need_go_q <= '0;
       need_start_q <= '0;
-      window_held_q <= '0;
       window_go_q <= '0;
-      window_start_q <= '0;
+      start_first_q <= 1'b0;
     end else if (advance) begin
-      need_held_q <= upcoming.need;
       need_go_q <= after_first ? 3'd0 : after_total;
       need_start_q <= after_first ? after_total : 3'd0;
-      window_held_q <= {upcoming.valid, upcoming.window};
       window_go_q <= {!after_first, after_window};
-      window_start_q <= {after_first, after_window};
+      start_first_q <= after_first;
     end
   end
 
-  assign need_held = need_held_q;
+  assign need_held = current_q.need;
   assign need_go = need_go_q;
   assign need_start = need_start_q;
-  assign window_held = window_held_q;
+  assign window_held = {current_q.valid, current_q.window};
   assign window_go = window_go_q;
-  assign window_start = window_start_q;
+  assign window_start = {start_first_q, window_go_q[1:0]};
 
   // CHECKS
 

@@ -77,3 +77,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 576
+
+# OUTLINE
+# Die of the frozen design at 52% starting utilization, 1.5:1, long side north-south.
+[[goal]]
+figure = "die_area_um2"
+max = 32600
