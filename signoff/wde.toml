@@ -3,8 +3,10 @@ design = "design.json"
 patience = 4
 
 # The flow's results; another folder with the same three files is judged with -D results=FOLDER.
+# The views that make views built from them are in views, which -D views=FOLDER moves too.
 [vars]
 results = "build/flow/results/asap7/wde/base"
+views = "build/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -123,3 +125,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after placement"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/wde.lef"
+built = "$views/wde.lef"
+
+[[rebuilt]]
+committed = "views/wde_ss.lib"
+built = "$views/wde_ss.lib"
+
+[[rebuilt]]
+committed = "views/wde_ff.lib"
+built = "$views/wde_ff.lib"
+
+[[rebuilt]]
+committed = "views/wde_func.sdc"
+built = "$views/wde_func.sdc"
+
+[[rebuilt]]
+committed = "views/wde_shift.sdc"
+built = "$views/wde_shift.sdc"

@@ -1,0 +1,159 @@
+set failures 0
+
+# CLASSES
+# The first rule that matches an instance decides its class. A rule gives the class, glob patterns on the
+# master and a regular expression on the instance name below its module path. Names are those that the
+# tools give: Yosys numbers its cells (_123_) and names flops after their register ($_DFF_P_), the tree
+# builder uses clkbuf, clkload and delaybuf, and the repair steps use their own prefixes, under the module
+# of the cell that they repair.
+set rules {
+    macro         block                        .
+    tap           {TAPCELL*}                   .
+    fill_decap    {FILLER* DECAP*}             .
+    tie           {TIEHI* TIELO*}              .
+    clock_gate    {ICG*}                       .
+    scan_flop     {SDF*}                       .
+    other_flop    {DFF* ASYNC_DFF* DHL* DLL*}  .
+    eco           *                            {^sram_clock_buffer_\d+$}
+    port_buffer   *                            {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
+    clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_)}
+    clock_buffer  {BUF* INV* CKINV* HB*}       clock
+    hold_buffer   *                            {^hold\d+$}
+    repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$}
+    logic         *                            {^_\d+_$}
+}
+set classes {}
+foreach {class masters pattern} $rules {
+    if {$class ni $classes} {
+        lappend classes $class
+    }
+}
+
+# A buffer or inverter whose input is a clock net belongs to the tree, whatever its name.
+proc on_clock_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The module path ends at the last slash that is not escaped. The tree builder escapes the slashes of the
+# net name that it puts into its cell names.
+proc class_of {inst} {
+    global rules
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    regsub {^.*[^\\]/} [$inst getName] {} leaf
+    foreach {class masters pattern} $rules {
+        if {$masters eq "block"} {
+            if {[$master isBlock]} {
+                return $class
+            }
+            continue
+        }
+        set master_match 0
+        foreach glob $masters {
+            if {[string match $glob $master_name]} {
+                set master_match 1
+            }
+        }
+        if {!$master_match} {
+            continue
+        }
+        if {$pattern eq "clock"} {
+            if {[on_clock_net $inst]} {
+                return $class
+            }
+        } elseif {[regexp $pattern $leaf]} {
+            return $class
+        }
+    }
+    return ""
+}
+
+# SPLIT OF ONE DATABASE
+proc split_block {label block} {
+    global classes failures
+    set units [$block getDbUnitsPerMicron]
+    set area_unit [expr {double($units) * $units}]
+    foreach class $classes {
+        set counts($class) 0
+        set areas($class) 0.0
+    }
+
+    set total_count 0
+    set total_area 0.0
+    set unplaced 0
+    set unclassified 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / $area_unit}]
+        incr total_count
+        set total_area [expr {$total_area + $area}]
+        if {![$inst isPlaced]} {
+            incr unplaced
+        }
+        set class [class_of $inst]
+        if {$class eq ""} {
+            incr unclassified
+            if {$unclassified <= 20} {
+                puts "UNCLASSIFIED $label [$inst getName] [$master getName]"
+            }
+            continue
+        }
+        incr counts($class)
+        set areas($class) [expr {$areas($class) + $area}]
+    }
+    if {$unclassified > 0} {
+        puts "FAIL $label: $unclassified instances fit no class"
+        incr failures
+    }
+
+    puts [format "%-10s %-14s %8s %12s %7s" database class cells area_um2 area_%]
+    set class_count 0
+    set class_area 0.0
+    foreach class $classes {
+        set share [expr {$total_area > 0 ? 100.0 * $areas($class) / $total_area : 0.0}]
+        puts [format "%-10s %-14s %8d %12.2f %7.2f" $label $class $counts($class) $areas($class) $share]
+        incr class_count $counts($class)
+        set class_area [expr {$class_area + $areas($class)}]
+    }
+    puts [format "%-10s %-14s %8d %12.2f %7.2f" $label total $total_count $total_area 100.0]
+    puts "SPLIT $label cells $total_count area_um2 [format %.2f $total_area] unplaced $unplaced"
+
+    if {$class_count != $total_count || abs($class_area - $total_area) > 1e-6 * max(1.0, $total_area)} {
+        puts "FAIL $label: classes hold $class_count cells and [format %.2f $class_area] um2 of\
+            $total_count cells and [format %.2f $total_area] um2"
+        incr failures
+    }
+}
+
+# DATABASES
+# A database already loaded, for instance by a test that has changed it, is split as it is. The synthesized
+# netlist goes into a database of its own.
+if {[ord::get_db_block] eq "NULL"} {
+    if {![info exists ::env(SPLIT_DB)] || ![file exists $::env(SPLIT_DB)]} {
+        puts "FAIL inputs: SPLIT_DB is not set or its file is missing"
+        exit 1
+    }
+    read_db $::env(SPLIT_DB)
+}
+split_block layout [ord::get_db_block]
+
+if {[info exists ::env(SPLIT_SYNTH)] && $::env(SPLIT_SYNTH) ne ""} {
+    if {![file exists $::env(SPLIT_SYNTH)]} {
+        puts "FAIL inputs: $::env(SPLIT_SYNTH) is missing"
+        exit 1
+    }
+    set synth_db [odb::dbDatabase_create]
+    odb::read_db $synth_db $::env(SPLIT_SYNTH)
+    split_block synthesis [[$synth_db getChip] getBlock]
+}
+
+if {$failures > 0} {
+    puts "CELL SPLIT FAIL ($failures)"
+    exit 1
+}
+puts "CELL SPLIT PASS"

@@ -77,8 +77,9 @@ placement, the placed design's floorplan, scan and supply checks, and `signoff r
 database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis, floorplan, placement with the
-scan stitch, clock tree, routing and the routed ECO), runs `signoff run signoff/wde.toml --record`, and then
-the project's own checks, each of which must print its own PASS line with its figure:
+scan stitch, clock tree, routing and the routed ECO), builds the hand-off views, runs `signoff run
+signoff/wde.toml --record`, and then the project's own checks, each of which must print its own PASS line
+with its figure:
 
 | Target | Checks |
 |---|---|
@@ -88,12 +89,13 @@ the project's own checks, each of which must print its own PASS line with its fi
 | `scan-shift` | a pattern flushed through all sixteen chains of the final netlist |
 | `slvt-share` | SLVT cells at most 28% of the cells |
 | `clock-report` | skew, insertion delay, gated against free branches and clock slew at each corner and mode |
+| `views` | hand-off views against the database, the port table and the port budgets (`VIEWS PASS`) |
 
 A check that fails is open when `signoff/pending` has a row under its name, and fails the target otherwise.
 Each check has a test of its own that must fail on a deliberate fault (`make test-placed-checks test-xcheck
-test-scan-shift test-slvt-share`). The stages alone are `make synth floorplan place cts route final`, the
-bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC).
+test-scan-shift test-slvt-share test-views`). The stages alone are `make synth floorplan place cts route
+final`, the bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF, SDC) and checks them. The LEF, Liberty and SDC views are committed in `views/`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its
 ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog and KLayout. `build/` holds
