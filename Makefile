@@ -372,3 +372,31 @@ test-report-scripts:
 	  tests/cases/cell_split_spare_buffer.tcl > $(BUILD)/tests/spare_buffer.log 2>&1; then \
 	  echo "the cell split passed an unclassified buffer"; exit 1; fi
 	grep -q "^UNCLASSIFIED layout spare_buffer_0 " $(BUILD)/tests/spare_buffer.log
+
+# FORMAL
+# The unready activation source can never rise. Each task must end with the status that it is listed under,
+# so two_slots, which allows the prefetch only two window slots, must fail. Outside CI, since length64 alone
+# has taken from seven to over twenty minutes. The length128 task stays in the SBY file but not here, because
+# it did not finish within 30 minutes.
+FORMAL_WORK = $(BUILD)/formal
+FORMAL_JOBS ?= 4
+UNREADY_PROVED = length32 length64 bmc
+UNREADY_FAILED = two_slots
+
+.PHONY: prove-unready
+
+prove-unready:
+	rm -rf $(addprefix $(FORMAL_WORK)/act_unready_,$(UNREADY_PROVED) $(UNREADY_FAILED))
+	mkdir -p $(FORMAL_WORK)
+	sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/act_unready formal/act_unready.sby \
+	  $(UNREADY_PROVED) $(UNREADY_FAILED) > $(FORMAL_WORK)/act_unready.log 2>&1 || true
+	status=0; \
+	for task in $(UNREADY_PROVED) $(UNREADY_FAILED); do \
+	  case " $(UNREADY_FAILED) " in *" $$task "*) expected=FAIL;; *) expected=PASS;; esac; \
+	  work=$(FORMAL_WORK)/act_unready_$$task; \
+	  result=$$(cut -d ' ' -f 1 $$work/status 2>/dev/null); \
+	  elapsed=$$(sed -n 's/.*summary: Elapsed clock time \[H:MM:SS (secs)\]: \([0-9:]*\).*/\1/p' $$work/logfile.txt 2>/dev/null); \
+	  echo "$$task: $${result:-NO STATUS} in $${elapsed:-unknown time}, expected $$expected"; \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	done; \
+	exit $$status

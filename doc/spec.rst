@@ -194,6 +194,15 @@ in the RTL check the two-cycle bound and that the result FIFO is never written w
 The stall holds nothing on the read side, nor activation ingress, weight fill, the FIFO's output side or the
 APB registers.
 
+Under these rules ``act_unready`` never rises. The window prefetch reads a bank only once its vector is
+complete, so inside a pass it never waits for ingress. With three window slots it refills a freed slot four
+cycles after the group that held it ends, and the group that needs the new window is checked at least five
+cycles later, because two consecutive groups take at least five takes at every width. We keep the source
+because the requirements name an unready activation bank as a stall source. ``make prove-unready`` proves
+with SBY that it stays low at ``L`` = 32 and 64, and a bounded check to depth 30 finds no rise at any ``L``.
+The proof leaves ingress, the rings and the result FIFO free, and the same proof with a prefetch of two
+slots fails. No testbench run raises ``act_unready``, so its logic is not exercised in simulation.
+
 Pass start
 ~~~~~~~~~~
 

@@ -82,10 +82,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED ECO
 # Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, mends what the
-# estimates hid and routes the layout again. Hold aims 12 ps above zero, which covers the difference
-# between this extraction and sign-off's on the r05 layout.
+# estimates hid and routes the layout again. Hold aims 20 ps above zero, because the route after the repair
+# takes some of it back: 8.5 ps in r12 and 12.8 ps in r14, where a 12 ps margin left one scan path 0.8 ps
+# short at FF.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 20
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 20
 

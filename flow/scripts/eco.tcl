@@ -26,6 +26,58 @@ proc report_eco_timing {label} {
     puts "ECO $label setup misses [sta::endpoint_violation_count max] hold misses [sta::endpoint_violation_count min]"
 }
 
+proc escape_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc extracted_slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+            set net [get_nets -of_objects [get_pins [escape_name $pin_name]]]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    if {[dict size $nets] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "slew violations that the report did not name"
+    }
+    return [dict values $nets]
+}
+
+proc split_net_loads {net group_size index_name} {
+    upvar $index_name index
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        lappend loads [list [lindex $location 0] [lindex $location 1] $pin]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    set per_group [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $loads]} {incr start $per_group} {
+        set group [lrange $loads $start [expr {$start + $per_group - 1}]]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lappend pins [lindex $load 2]
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        set x [expr {double($sum_x) / [llength $group] / $units}]
+        set y [expr {double($sum_y) / [llength $group] / $units}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+        incr index
+    }
+    puts "ECO slew net [get_full_name $net]: [llength $loads] loads in $groups groups"
+}
+
 # TIMING BEFORE
 # The written SDC already holds the port budgets with their reference registers from the built tree.
 set_propagated_clock [all_clocks]
@@ -81,6 +133,16 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
 }
+
+# EXTRACTED SLEW
+# The estimates missed two dense aligner nets by a factor of three (124 ps estimated, 362 ps extracted at
+# SS, run r14), so every net over the limit on extracted parasitics has its loads split here, in groups of
+# at most 16 by position, each behind a buffer of its own.
+set slew_index 0
+foreach net [extracted_slew_nets] {
+    split_net_loads $net 16 slew_index
+}
+puts "ECO slew violations left on extracted parasitics: [sta::max_slew_violation_count]"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
