@@ -19,3 +19,5 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r10", "afe80d4", "final, make signoff", "+7.2 (sign-off)", "0", "+7.2 (sign-off)", "0", "25,123 (sign-off)", "11,620", "r10_eco_guides.rst"
    "r11", "8550783", "second ECO round on r10, make signoff", "+6.2 (sign-off)", "0", "+3.5 (sign-off)", "0", "25,141 (sign-off)", "11,627", "r11_eco_own_session.rst"
    "r12", "e2cbff4", "ECO round on r10, make signoff", "+6.2 (sign-off)", "0", "+3.5 (sign-off)", "0", "0 (sign-off)", "11,627", "r12_eco_no_extraction.rst"
+   "r13", "c41ef79 (scratch)", "rtl check on the synthesized and r12 netlists", "", "", "", "", "", "", "r13_rtl_pairing.rst"
+   "r14", "c41ef79", "make signoff, clean checkout", "+8.2 (sign-off)", "0", "-0.8 (sign-off, FF)", "0", "0 (sign-off)", "11,613", "r14_clean_signoff.rst"
