@@ -21,3 +21,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r12", "e2cbff4", "ECO round on r10, make signoff", "+6.2 (sign-off)", "0", "+3.5 (sign-off)", "0", "0 (sign-off)", "11,627", "r12_eco_no_extraction.rst"
    "r13", "c41ef79 (scratch)", "rtl check on the synthesized and r12 netlists", "", "", "", "", "", "", "r13_rtl_pairing.rst"
    "r14", "c41ef79", "make signoff, clean checkout", "+8.2 (sign-off)", "0", "-0.8 (sign-off, FF)", "0", "0 (sign-off)", "11,613", "r14_clean_signoff.rst"
+   "r15", "7bfc128; release at fe74e79", "make signoff, clean checkout; release run", "+8.9 (sign-off)", "0", "+4.3 (sign-off, FF)", "0", "0 (sign-off)", "11,709", "r15_release.rst"

@@ -11,60 +11,66 @@ and repair scripts.
 
 ## Status
 
-The macro is routed to GDS at full size (6 lanes), and the whole sign-off has been run on it. The design is
-**not signed off**. The RTL is frozen (see the specification's RTL freeze section).
+**Release 1.0** at commit fe74e79. The routed macro (6 lanes, 8 SRAMs) is signed off:
+`signoff run signoff/wde.toml --release` gives SIGNOFF PASS with an empty `signoff/pending`, and every
+project check passes. The RTL is frozen (see the specification's RTL freeze section), and `doc/release.rst`
+lists the views, their checksums and the known limits.
 
-Figures come from run r12 (commit e2cbff4, an ECO round on the layout of r10, whose netlist and
-placement come from the clean-checkout `make signoff` run r09), read by `signoff run` and the project's
-checks. With the pending list of this commit the command's verdict on r12 is SIGNOFF OPEN: every check
-passes except the RTL pairing below. The run records are in `runs/`, and `runs/signoff.csv` holds the recorded figures.
+Figures come from run r15, a `make signoff` from a clean checkout of commit 7bfc128 with an empty build
+folder, read by `signoff run` and the project's checks. That run's own verdict failed only `rebuilt`,
+because its commit held no committed views yet, and the project's cell split, which lacked a class for the
+ECO's slew buffers. The
+views it built were then committed, the split was given that class, and the release run at fe74e79 on the
+same build gave `SIGNOFF PASS wde: 30 passed` (run r15). The run records are in `runs/`, and
+`runs/signoff.csv` holds the recorded figures.
 
 Closed:
 
-- Function: `signoff` bench, coverage (99% of lines and branches), mutants, gate-level simulation of the
-  synthesized and the final netlist, and equivalence of the final netlist with the synthesized one pass.
-  The sustained 4-bit workload measures 576 cycles between results with no stall.
-- Timing: setup and hold are met in modes func and shift at SS, TT and FF with extracted parasitics
-  (setup +6.2 ps, hold +3.5 ps). Slew and capacitance are met. Clock skew is 67.4 ps, port-register skew
-  33.9 ps, clock slew 43.1 ps.
-- Routing (0 rule violations), DRC (0 markers in judged rules), LVS (no short, no open, GDS complete),
-  clock-domain crossings, constraints and exceptions, the power grid, static IR drop (1.32% on VDD),
-  power (63.5 mW at SS on the workload run), placement and macros pass.
-- Every project check passes under `make signoff`: floorplan (52.1% starting utilization, 1.499:1), supply,
-  X after reset, scan shift through all sixteen chains, SLVT share (0.38%) and the clock report.
-- `make ci` runs the function checks with coverage and mutants, and the flow through placement.
+- Function: the `signoff` bench, coverage (99.4% of lines, 98.9% of branches), mutants, gate-level
+  simulation of the synthesized and the final netlist, equivalence of the final netlist with the
+  synthesized one, and the RTL check with every register paired. The sustained 4-bit workload measures 576
+  cycles between results with no stall.
+- Timing: setup and hold in modes func and shift at SS, TT and FF with extracted parasitics (setup
+  +8.9 ps, hold +4.3 ps), slew and capacitance, clock skew 97.1 ps, port-register skew 45.4 ps,
+  clock slew 48.1 ps.
+- Routing (0 rule violations), DRC, LVS, clock-domain crossings, constraints and exceptions, the power
+  grid, static IR drop (1.18% on VDD), power (63.5 mW at SS on the workload run, an estimate for the SRAMs' share), placement and macros.
+- Every project check under `make signoff`: floorplan, supply, X after reset, scan shift through all
+  sixteen chains, SLVT share (0.40%), the clock report, the hand-off views and the path classes, and the
+  cell split from commit a64679f on the same build.
 
-Open (each stands in `signoff/pending` with its figure):
+Open and known limits:
 
-- A clean-checkout `make signoff` at this commit has not been run. Its first run (r09) used an earlier
-  form of the ECO, and r12's layout went through two ECO rounds where a clean build makes one.
-- The RTL check against the final netlist leaves 206 registers unmatched behind 8 RTL registers that
-  synthesis merged with equal ones (in the sequencer's window and need fields). They were paired before
-  the ECO (r06). Removing the duplicated registers from the RTL is the likely fix.
-- No bench run raises the activation-window stall source (`act_unready`); its logic is reached only by
-  reasoning, and forcing it off passes every run.
-- The lane count is 6, not the planned 8, and the block has about 98,000 cells against the planned
-  50,000 (see the specification's Sizing section and run r01).
-- SRAM power and the DRC of the SRAMs rest on the macros' abstract views (typical Liberty, LEF, a stated
-  1.5 mW each), so those figures are estimates.
+- A second clean `make signoff` at the release commit was not run. Its design inputs are those of 7bfc128,
+  and r14 and r15 show the flow repeating its databases exactly up to the ECO.
+- `act_unready` cannot rise under the specification's rules, so no bench run raises it. `make
+  prove-unready` proves it stays low at vector lengths 32 and 64 and finds no rise to depth 30 at any
+  length. Each task has ended as it should on its own, but the whole target has not finished in one run
+  (length 64 took 7 minutes once and was stopped after 21 minutes another time). The proof at length 128
+  and the unbounded one did not finish in 30 minutes.
+- The lane count is 6, not the planned 8, and the block has about 98,000 placed cells against the planned
+  50,000 (see the specification's Sizing section and run r01). About 16,000 of them are hold buffers
+  (`make cell-split`).
+- SRAM timing, power and the DRC of the SRAMs rest on the macros' abstract views (typical Liberty with a
+  10% derate, LEF, a stated 1.5 mW each), so those figures are estimates.
+- The kit has no antenna rules and the platform no metal fill rules, so neither is checked.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | `signoff` bench, r12 |
-| Setup, both modes, SS/TT/FF | met | +6.2 ps | r12, sign-off |
-| Hold, both modes, SS/TT/FF | met | +3.5 ps | r12, sign-off |
-| Port budgets and port-register skew | sign-off `clocks` | 33.9 ps of 50 ps | r12, sign-off |
-| Clock skew, insertion, slew | `make clock-report`, sign-off `clocks` | skew 74.5 ps, mean insertion 297 ps at SS; slew 43.1 ps | r12 |
-| Gated against free branches | balanced | means 295.4 and 302.2 ps at SS | r12, `make clock-report` |
-| SLVT share | at most 28% of cells | 0.38% (371 of 98,033) | r12, `make slvt-share` |
-| Static IR drop per rail | at most 2% | VDD 1.32%, VSS 0.91% | r12, sign-off |
-| Outline | 1.5:1, long side N-S, 52% start | 145.584 x 218.160 um, 52.1% | r09, `make check-floorplan` |
-| Layers | signals M1-M7, supplies M8-M9 | met (sign-off `routing` top layers) | r12 |
-| Routing, DRC, LVS | clean | 0 violations, 0 judged markers, GDS complete | r12, sign-off |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | CI |
-| Planned size | about 50,000 placed cells | about 98,000 cells, 6 lanes, 8 SRAMs | r12 |
+| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | `signoff` bench, r15 |
+| Setup, both modes, SS/TT/FF | met | +8.9 ps | r15, sign-off |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | r15, sign-off |
+| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | r15, sign-off |
+| Clock skew, insertion, slew | sign-off `clocks`, `make clock-report` | skew 97.1 ps, mean insertion 292 ps at SS, slew 48.1 ps | r15 |
+| SLVT share | at most 28% of cells | 0.40% | r15, `make slvt-share` |
+| Static IR drop per rail | at most 2% | VDD 1.18% | r15, sign-off (estimate: SRAMs at 1.5 mW) |
+| Outline | 1.5:1, long side N-S, 52% start | 145.584 x 218.160 um core, die 32,551 um2 of at most 32,600 | r15, `make check-floorplan` |
+| Layers | signals M1-M7, supplies M8-M9 | met | r15, sign-off `routing` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | r15, sign-off |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | r15 |
+| Planned size | about 50,000 placed cells | 98,986 cells, 6 lanes, 8 SRAMs | r15 |
 
 ## Use
 
@@ -90,15 +96,18 @@ with its figure:
 | `slvt-share` | SLVT cells at most 28% of the cells |
 | `clock-report` | skew, insertion delay, gated against free branches and clock slew at each corner and mode |
 | `views` | hand-off views against the database, the port table and the port budgets (`VIEWS PASS`) |
+| `path-classes` | worst setup path of each path class at SS and worst hold at FF, on sign-off's parasitics |
+| `cell-split` | placed cells and area by class (logic, scan flops, clock, repair and hold buffers, taps) |
 
 A check that fails is open when `signoff/pending` has a row under its name, and fails the target otherwise.
 Each check has a test of its own that must fail on a deliberate fault (`make test-placed-checks test-xcheck
-test-scan-shift test-slvt-share test-views`). The stages alone are `make synth floorplan place cts route
+test-scan-shift test-slvt-share test-views test-report-scripts`). The stages alone are `make synth floorplan place cts route
 final`, the bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS
 and FF, netlist, SPEF, SDC) and checks them. The LEF, Liberty and SDC views are committed in `views/`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its
-ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog and KLayout. `build/` holds
+ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and SBY with ABC for
+`make prove-unready`, which runs outside CI. `build/` holds
 every result and can be a link to a cache folder.
 
 ## Documents
@@ -108,5 +117,6 @@ every result and can be a link to a cache folder.
 - `doc/interface.rst`: ports, registers and the outcome of each request that can meet another.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release.rst`: the release, its views, checksums and known limits.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the figures of
   the recorded sign-off run.
