@@ -56,6 +56,7 @@ final: route
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 CLOCK_WORK = $(abspath $(BUILD))/clock_report
+CLOCK_SKEW_LIMIT ?= 50
 
 clock-report: final
 	mkdir -p $(CLOCK_WORK)
@@ -65,7 +66,7 @@ clock-report: final
 	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$${corner} \
 	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $(CLOCK_DB)) \
 	      CLOCK_SPEF=$(if $(filter estimate,$(CLOCK_SPEF)),estimate,$(abspath $(CLOCK_SPEF))) \
-	      CLOCK_WORK=$(CLOCK_WORK) CLOCK_EXTRA_SDC=$(abspath $(CLOCK_EXTRA_SDC)) \
+	      CLOCK_WORK=$(CLOCK_WORK) CLOCK_EXTRA_SDC=$(abspath $(CLOCK_EXTRA_SDC)) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	      > $(CLOCK_WORK)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -m 10 "^FAIL \|^Error" $(CLOCK_WORK)/$${mode}_$${corner}.log; \
 	    for figure in "CLOCK clk" "CLOCK pclk" "BRANCHES clk" "SLEW clk" "SLEW pclk"; do \
@@ -107,9 +108,10 @@ path-classes: final
 # Cell count and area of every class in the routed database and, for comparison, the synthesized one.
 SPLIT_DB ?= $(RESULTS)/6_final.odb
 SPLIT_SYNTH ?= $(RESULTS)/1_synth.odb
+HOLD_BUFFER_LIMIT ?= 4000
 
 cell-split: final
-	SPLIT_DB=$(SPLIT_DB) SPLIT_SYNTH=$(SPLIT_SYNTH) \
+	SPLIT_DB=$(SPLIT_DB) SPLIT_SYNTH=$(SPLIT_SYNTH) SPLIT_HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) \
 	  openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit scripts/cell_split.tcl
 
 # HAND-OFF VIEWS
@@ -368,10 +370,19 @@ test-report-scripts:
 	  PATHS_THREADS=$(REPORT_THREADS) > $(BUILD)/tests/renamed_stall.log 2>&1; then \
 	  echo "the path classes passed a design without its stall register"; exit 1; fi
 	grep -q "^FAIL class stall_gate: no path" $(BUILD)/tests/renamed_stall.log
-	if SPLIT_DB=$(SPLIT_DB) openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit \
+	if SPLIT_DB=$(SPLIT_DB) SPLIT_HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit \
 	  tests/cases/cell_split_spare_buffer.tcl > $(BUILD)/tests/spare_buffer.log 2>&1; then \
 	  echo "the cell split passed an unclassified buffer"; exit 1; fi
 	grep -q "^UNCLASSIFIED layout spare_buffer_0 " $(BUILD)/tests/spare_buffer.log
+	if SPLIT_DB=$(SPLIT_DB) SPLIT_HOLD_LIMIT=0 openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit \
+	  scripts/cell_split.tcl > $(BUILD)/tests/hold_limit.log 2>&1; then \
+	  echo "the cell split passed hold buffers over a limit of 0"; exit 1; fi
+	grep -q "^FAIL hold_buffers: " $(BUILD)/tests/hold_limit.log
+	if $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_skew_limit \
+	  CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	  CLOCK_WORK=$(abspath $(BUILD))/tests/clock_report CLOCK_SKEW_LIMIT=1 > $(BUILD)/tests/skew_limit.log 2>&1; then \
+	  echo "the clock report passed a skew over a limit of 1 ps"; exit 1; fi
+	grep -q "^FAIL clk skew .* above the limit of 1 ps" $(BUILD)/tests/skew_limit.log
 
 # FORMAL
 # The unready activation source can never rise. Each task must end with the status that it is listed under,

@@ -118,6 +118,7 @@ proc split_block {label block} {
         set share [expr {$total_area > 0 ? 100.0 * $areas($class) / $total_area : 0.0}]
         puts [format "%-10s %-14s %8d %12.2f %7.2f" $label $class $counts($class) $areas($class) $share]
         incr class_count $counts($class)
+        set ::split_counts($label,$class) $counts($class)
         set class_area [expr {$class_area + $areas($class)}]
     }
     puts [format "%-10s %-14s %8d %12.2f %7.2f" $label total $total_count $total_area 100.0]
@@ -150,6 +151,17 @@ if {[info exists ::env(SPLIT_SYNTH)] && $::env(SPLIT_SYNTH) ne ""} {
     set synth_db [odb::dbDatabase_create]
     odb::read_db $synth_db $::env(SPLIT_SYNTH)
     split_block synthesis [[$synth_db getChip] getBlock]
+}
+
+# HOLD BUFFER LIMIT
+if {![info exists ::env(SPLIT_HOLD_LIMIT)] || ![string is integer -strict $::env(SPLIT_HOLD_LIMIT)]} {
+    puts "FAIL inputs: SPLIT_HOLD_LIMIT is not set to a count"
+    incr failures
+} elseif {$::split_counts(layout,hold_buffer) > $::env(SPLIT_HOLD_LIMIT)} {
+    puts "FAIL hold_buffers: $::split_counts(layout,hold_buffer) hold buffers, above the limit of $::env(SPLIT_HOLD_LIMIT)"
+    incr failures
+} else {
+    puts "HOLD BUFFERS $::split_counts(layout,hold_buffer) of at most $::env(SPLIT_HOLD_LIMIT)"
 }
 
 if {$failures > 0} {

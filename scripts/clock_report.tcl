@@ -184,6 +184,18 @@ foreach clock {clk pclk} {
         [expr {[llength $cells] / 2}] insertion_min [figure $earliest] insertion_mean [figure $mean]\
         insertion_max [figure $latest] skew [figure [expr {$latest - $earliest}]]"
 
+    # SKEW LIMIT
+    # The core clock's skew is held to its limit at the slow corner in func, where the tree is built.
+    if {$clock eq "clk" && $mode eq "func" && $corner eq "slow"} {
+        if {![info exists ::env(CLOCK_SKEW_LIMIT)] || ![string is double -strict $::env(CLOCK_SKEW_LIMIT)]} {
+            fail "CLOCK_SKEW_LIMIT is not set to a time in ps"
+        } elseif {$latest - $earliest > $::env(CLOCK_SKEW_LIMIT)} {
+            fail "clk skew [figure [expr {$latest - $earliest}]] ps, above the limit of $::env(CLOCK_SKEW_LIMIT) ps"
+        } else {
+            puts "SKEW clk [figure [expr {$latest - $earliest}]] ps of at most $::env(CLOCK_SKEW_LIMIT) ps"
+        }
+    }
+
     # GATED AGAINST FREE BRANCHES
     set branch_figures {}
     foreach {gated label} {1 gated 0 free} {

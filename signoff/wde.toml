@@ -13,6 +13,20 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# AREA AND POWER
+# Release 1.1 recovers area and power on the same function, and its die may be no larger than release 1.0's.
+[[goal]]
+figure = "cell_area_um2"
+max = 10500
+
+[[goal]]
+figure = "power_mw"
+max = 61.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 32551
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
