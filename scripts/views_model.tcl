@@ -9,15 +9,18 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
-# The SDC has no set_driving_cell, since write_timing_model would add the clock driver's delay to every arc.
-set ::clock_tree_built 1
+# The SDC is the plain view of this corner without set_driving_cell, since write_timing_model would add the
+# clock driver's delay to every arc.
 source $::env(VIEWS_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
 # CLOCK INSERTION
-# The port budgets count from the mean arrival that the SDC's helper measures, while the model's arcs count
-# from the clock pins. That figure is written out for the views check and for the top's clock tree.
+# The port budgets count from the mean arrival that the sign-off helper measures, while the model's arcs count
+# from the clock pins. That figure is written out for the views check and for the top's clock tree. The
+# helper is read here only, never by the views.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
 set insertion_path $::env(VIEWS_INSERTION)
 set channel [open $insertion_path w]
 foreach clock {clk pclk} {
