@@ -199,7 +199,8 @@ VIEWS_FAULTS = pin_side:lef_pins pin_side:interface_ports port_table_width:inter
                supply_strap:supply_pins outline:lef_outline open_layer:lef_obstructions \
                missing_pin:liberty_pins_ss missing_arc:liberty_arcs_ff missing_arc:same_arcs \
                slow_setup:setup_budget_ss no_budget:setup_budget_ss no_insertion:setup_budget_ss \
-               late_insertion:setup_budget_ss stale_table:pin_table
+               late_insertion:setup_budget_ss stale_table:pin_table sourced_helper:sdc_plain \
+               tcl_variable:sdc_plain bracket_expr:sdc_plain foreign_command:sdc_plain slack_drift:sdc_slacks_ss
 
 test-views:
 	mkdir -p $(BUILD)/tests

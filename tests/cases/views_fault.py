@@ -2,7 +2,10 @@ import os
 import re
 import sys
 
-VIEWS = ("wde.lef", "wde_ss.lib", "wde_ff.lib", "wde.v", "wde_func.sdc", "insertion_ss.txt")
+SDC_VIEWS = tuple(f"wde_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in ("ss", "ff"))
+SLACKS = tuple(f"logs/slacks_{sdc}_{mode}_{corner}.txt" for sdc in ("project", "plain") for mode in ("func", "shift")
+               for corner in ("ss", "ff"))
+VIEWS = ("wde.lef", "wde_ss.lib", "wde_ff.lib", "wde.v", "insertion_ss.txt") + SDC_VIEWS + SLACKS
 
 
 def replace(text, pattern, replacement, flags=0):
@@ -67,6 +70,29 @@ def stale_table(text):
     return replace(text, r'(\n   "clk", "input", "1", "south", "M5", ")[0-9.]+", "[0-9.]+"', r'\g<1>1.000", "1.000"')
 
 
+def sourced_helper(text):
+    return replace(text, r"^# PORT BUDGETS\n", "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n", re.M)
+
+
+def tcl_variable(text):
+    return replace(text, r"^set_input_delay -clock clk -max (\S+) ",
+                   lambda found: f"set act_budget {found.group(1)}\nset_input_delay -clock clk -max $act_budget ", re.M)
+
+
+def bracket_expr(text):
+    return replace(text, r"^(set_input_delay -clock clk -max )(\S+) ",
+                   lambda found: f"{found.group(1)}[expr {{{float(found.group(2)) - 0.5} + 0.5}}] ", re.M)
+
+
+def foreign_command(text):
+    return replace(text, r"^(set_false_path -hold -from \[get_ports rst_n\]\n)",
+                   r"\1report_checks -from [get_ports rst_n]\n", re.M)
+
+
+def slack_drift(text):
+    return replace(text, r"^(act_valid )(\S+)", lambda found: f"{found.group(1)}{float(found.group(2)) + 1.0:.6f}", re.M)
+
+
 FAULTS = {
     "pin_side": ("wde.lef", pin_side, None),
     "supply_strap": ("wde.lef", supply_strap, None),
@@ -80,6 +106,11 @@ FAULTS = {
     "port_table_width": ("doc/interface.rst", port_table_width, "--interface"),
     "no_budget": ("signoff/wde.limits.toml", no_budget, "--limits"),
     "stale_table": ("doc/integration.rst", stale_table, "--integration"),
+    "sourced_helper": ("wde_shift_ff.sdc", sourced_helper, None),
+    "tcl_variable": ("wde_func_ff.sdc", tcl_variable, None),
+    "bracket_expr": ("wde_func_ss.sdc", bracket_expr, None),
+    "foreign_command": ("wde_shift_ss.sdc", foreign_command, None),
+    "slack_drift": ("logs/slacks_plain_func_ss.txt", slack_drift, None),
 }
 
 
@@ -88,7 +119,7 @@ def main():
         raise SystemExit(f"usage: views_fault.py {{{','.join(FAULTS)}}} VIEWS CASE")
     fault, views, case = sys.argv[1:]
     source, doctor, option = FAULTS[fault]
-    os.makedirs(case)
+    os.makedirs(os.path.join(case, "logs"))
 
     for name in VIEWS:
         path = os.path.abspath(os.path.join(views, name))
@@ -101,12 +132,13 @@ def main():
     with open(original) as handle:
         text = handle.read()
     changed = doctor(text)
+    target = os.path.join(case, os.path.basename(source) if option else source)
     if changed is not None:
-        with open(os.path.join(case, os.path.basename(source)), "w") as handle:
+        with open(target, "w") as handle:
             handle.write(changed)
 
     with open(os.path.join(case, "options"), "w") as handle:
-        handle.write(f"{option} {os.path.join(case, os.path.basename(source))}\n" if option else "\n")
+        handle.write(f"{option} {target}\n" if option else "\n")
 
 
 if __name__ == "__main__":
