@@ -140,9 +140,17 @@ committed = "views/wde_ff.lib"
 built = "$views/wde_ff.lib"
 
 [[rebuilt]]
-committed = "views/wde_func.sdc"
-built = "$views/wde_func.sdc"
+committed = "views/wde_func_ss.sdc"
+built = "$views/wde_func_ss.sdc"
 
 [[rebuilt]]
-committed = "views/wde_shift.sdc"
-built = "$views/wde_shift.sdc"
+committed = "views/wde_func_ff.sdc"
+built = "$views/wde_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/wde_shift_ss.sdc"
+built = "$views/wde_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/wde_shift_ff.sdc"
+built = "$views/wde_shift_ff.sdc"
