@@ -59,5 +59,7 @@ Known limits and unchecked items
 - The SDC views source the sign-off's ``sdc.tcl`` for the port budgets, which count from the mean clock
   arrival at the port registers. A top without that script must replace those lines with the insertion
   delays that ``make views`` writes.
+  Later builds of ``make views`` write plain SDC instead, one file per mode and corner, with each port delay
+  counted from the clock at its port (see *Weight dot engine: integration notes*, SDC views).
 - Equivalence and the RTL check compare mode func only (``scan_en`` at 0). Scan shift is covered by the
   scan shift simulation of all sixteen chains.
