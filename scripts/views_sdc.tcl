@@ -233,8 +233,8 @@ proc run {chunk} {
     if {[regexp {^\s*source\s+(\S+)\s*$} $chunk -> word]} {
         set path [$::sdc eval [list subst $word]]
         if {$path in $::helper_sources} {
-            lappend ::lines "# The delays below count from each clock at its port, at $::corner_name. The register nearest the"
-            lappend ::lines "# mean arrival sees the clock at these times (ps), which inputs add and outputs subtract:"
+            lappend ::lines "# In this view they count from each clock at its port instead. At $::corner_name the register nearest"
+            lappend ::lines "# the mean arrival sees the clock at these times (ps), which inputs add and outputs subtract:"
             foreach clock [lsort [array names ::arrival]] {
                 lassign $::arrival($clock) mean early late pin
                 lappend ::lines "# $clock early $early (-min), late $late (-max), mean of all registers $mean, at $pin"
