@@ -38,11 +38,15 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The platform's adder map gives ripple carries of FAx1 cells, far too slow for the adder trees at 1 GHz,
-# so Yosys builds carry lookahead adders from gates. Its own ABC pass is skipped, because it left the FP32
-# accumulate 87 ps short at the floorplan, at the cost of about 20% more cells.
+# so Yosys builds carry lookahead adders from gates.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+
+# Yosys's own ABC pass runs, and the liberty mapping takes the delay script. With the area script behind
+# that pass, the prefix adder of the FP32 accumulate (F2 to F3) came out as a ripple of AOI21 and OAI21
+# stages, 39 levels against 23, and missed by 67 ps before placement. The delay script keeps it at 22 levels
+# and still maps 17,000 fewer cells (1,450 um2 of logic) than the flow without the pass.
+export SYNTH_ARGS =
+export ABC_AREA = 0
 
 # FLOORPLAN
 # The flow needs a first floorplan, which floorplan.tcl then replaces with one sized from the netlist.

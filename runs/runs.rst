@@ -22,3 +22,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r13", "c41ef79 (scratch)", "rtl check on the synthesized and r12 netlists", "", "", "", "", "", "", "r13_rtl_pairing.rst"
    "r14", "c41ef79", "make signoff, clean checkout", "+8.2 (sign-off)", "0", "-0.8 (sign-off, FF)", "0", "0 (sign-off)", "11,613", "r14_clean_signoff.rst"
    "r15", "7bfc128; release at fe74e79", "make signoff, clean checkout; release run", "+8.9 (sign-off)", "0", "+4.3 (sign-off, FF)", "0", "0 (sign-off)", "11,709", "r15_release.rst"
+   "r16", "fd4c5d3 with ABC settings (scratch)", "placement", "-72.8", "-653.0", "", "", "", "8,660 (placed)", "r16_synthesis_abc.rst"
