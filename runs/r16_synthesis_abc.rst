@@ -58,3 +58,10 @@ Not run
 The tree, routing and sign-off were not run on this netlist. The wrapped operators
 (``SYNTH_WRAPPED_OPERATORS``, ``SWAP_ARITH_OPERATORS``) stopped at the odb step, because they need
 ``OPENROAD_HIERARCHICAL``; Yosys alone mapped 58,971 cells there, untimed.
+
+A trial netlist that takes the three ``wde_scale_acc`` modules from release 1.0's netlist and the rest
+from this one (read through ``SYNTH_NETLIST_FILES``) placed with no setup miss: FP loop +17.0 ps,
+broadcast +18.3 ps, ingress +125.9 ps, 69,315 placed cells, 5,834 um2 of logic, core 139.536 x
+209.520 um. Mapping the pair units without the generic pass is therefore the fix for the loop. The flow
+has no setting for a per-module script, so this needs a synthesis script of our own, which was not
+written here.
