@@ -112,6 +112,26 @@ cell-split: final
 	SPLIT_DB=$(SPLIT_DB) SPLIT_SYNTH=$(SPLIT_SYNTH) \
 	  openroad -no_init -no_splash -threads $(REPORT_THREADS) -exit scripts/cell_split.tcl
 
+# Power of each group of cells at the slow corner on the workload, with sign-off's activity, parasitics and
+# port loads, so the target runs after the command.
+POWER_DB ?= $(RESULTS)/6_final.odb
+POWER_SPEF ?= $(BUILD)/signoff/wde/parasitics/SS.spef
+POWER_ACTIVITY ?= $(BUILD)/signoff/wde/activity/activity.tcl
+POWER_LOADS ?= $(BUILD)/signoff/wde/power/ports.sdc
+POWER_LIMITS ?= signoff/wde.limits.toml
+POWER_WORK ?= $(abspath $(BUILD))/power_split
+
+power-split: final
+	mkdir -p $(POWER_WORK)
+	$(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=scripts/power_split.tcl RUN_LOG_NAME_STEM=power_split \
+	  POWER_DB=$(abspath $(POWER_DB)) POWER_SPEF=$(abspath $(POWER_SPEF)) \
+	  POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) POWER_LOADS=$(abspath $(POWER_LOADS)) \
+	  POWER_LIMITS=$(abspath $(POWER_LIMITS)) POWER_THREADS=$(REPORT_THREADS) > $(POWER_WORK)/power_split.log 2>&1; \
+	  status=$$?; \
+	  grep -m 20 "^FAIL \|^UNCLASSIFIED \|^Error" $(POWER_WORK)/power_split.log; \
+	  grep "^POWER \|^GROUP " $(POWER_WORK)/power_split.log; \
+	  grep -q "^POWER SPLIT PASS" $(POWER_WORK)/power_split.log && exit $$status; exit 1
+
 # HAND-OFF VIEWS
 # The views come from the flow's results, or from any folder that holds a routed 6_final.odb and its GDS
 # (make views RESULTS=FOLDER), which the flow then leaves alone. Each step is an openroad session of its own.
@@ -326,7 +346,7 @@ SLVT_DB ?= $(RESULTS)/6_final.odb
 SLVT_LIMIT ?= 28
 
 .PHONY: xcheck test-xcheck scan-shift test-scan-shift slvt-share test-slvt-share path-classes cell-split \
-        test-report-scripts
+        power-split test-report-scripts
 
 xcheck:
 	scripts/xcheck $(XCHECK_WORK)
@@ -372,6 +392,12 @@ test-report-scripts:
 	  tests/cases/cell_split_spare_buffer.tcl > $(BUILD)/tests/spare_buffer.log 2>&1; then \
 	  echo "the cell split passed an unclassified buffer"; exit 1; fi
 	grep -q "^UNCLASSIFIED layout spare_buffer_0 " $(BUILD)/tests/spare_buffer.log
+	if $(ORFS) run NUM_CORES=$(REPORT_THREADS) RUN_SCRIPT=scripts/power_split.tcl RUN_LOG_NAME_STEM=power_split_no_activity \
+	  POWER_DB=$(abspath $(POWER_DB)) POWER_SPEF=$(abspath $(POWER_SPEF)) \
+	  POWER_ACTIVITY=$(abspath $(BUILD))/tests/no_activity.tcl POWER_LOADS=$(abspath $(POWER_LOADS)) \
+	  POWER_LIMITS=$(abspath $(POWER_LIMITS)) > $(BUILD)/tests/no_activity.log 2>&1; then \
+	  echo "the power split passed without an activity file"; exit 1; fi
+	grep -q "^FAIL inputs: .*/no_activity.tcl is missing" $(BUILD)/tests/no_activity.log
 
 # FORMAL
 # The unready activation source can never rise. Each task must end with the status that it is listed under,
