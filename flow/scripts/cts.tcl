@@ -32,11 +32,13 @@ puts "Disconnected [expr {[llength $::sram_clocks] / 2}] SRAM clock pins"
 # TREE
 # BUFx12f throughout, in LVT because the flow names LVT first. The clock gates' CLK pins get a tree of
 # their own, and the builder balances each gated branch against the free registers with delay buffers on
-# the gate side. The default rule stays on while the tree is built, and the double-width rule goes on every
-# clock net afterwards.
+# the gate side. Its dummy loads (about 600 buffers with nothing behind them) are left out, because they
+# widened the spread between gated branches instead of closing it. The default rule stays on while the tree
+# is built, and the double-spacing rule goes on every clock net afterwards.
 set ::env(CTS_ARGS) [list \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets]

@@ -52,14 +52,98 @@ foreach {inst_name net_name} $::sram_clocks {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# CLOCK NET RULES
-assign_ndr -ndr clock_spacing -all_clocks
-
 # TIMING AFTER THE TREE
 # Port budgets move with the built tree, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 source $::env(WDE_FLOW_SDC)
 estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The builder balances each clock gate's own tree against the free registers from its estimates, which left
+# the branches' arrivals 70 ps apart at SS. Every group of registers that starts more than a window below
+# the latest one gets buffers ahead of its root pin (the gate's clock pin, or a leaf buffer's input).
+proc clock_groups {} {
+    set block [ord::get_db_block]
+    set groups {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    set gates [list ""]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set gate [lindex $gates $index]
+        set arrivals {}
+        set fanout 0
+        foreach term [$net getITerms] {
+            if {[$term getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$term getInst]
+            set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+            if {[$inst isBlock] || [get_property $pin is_register_clock]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+                continue
+            }
+            incr fanout
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend nets [$output getNet]
+            if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+                lappend gates $pin
+            } else {
+                lappend gates $gate
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            continue
+        }
+        # A free leaf is balanced at its buffer, and only where that buffer drives registers alone.
+        if {$gate eq ""} {
+            set driver [$net getFirstOutput]
+            if {$fanout > 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set gate [get_pins "[[$driver getInst] getName]/A"]
+        }
+        dict lappend groups $gate {*}$arrivals
+    }
+    return $groups
+}
+
+proc balance_clock {buffer_cell step window passes} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set groups [clock_groups]
+        set middles {}
+        dict for {pin arrivals} $groups {
+            dict set middles $pin [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
+        }
+        set target [tcl::mathfunc::max {*}[dict values $middles]]
+        set added 0
+        dict for {pin middle} $middles {
+            set count [expr {int(ceil(($target - $window - $middle) / $step))}]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name clkbalance -net_name clkbalance \
+                    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+                incr added
+            }
+        }
+        puts [format "Clock balance pass %d: %d groups, target %.1f ps, %d buffers" $pass [dict size $groups] $target $added]
+        estimate_parasitics -placement
+        if {$added == 0} {
+            break
+        }
+    }
+}
+
+balance_clock BUFx12f_ASAP7_75t_L 16 30 2
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK NET RULES
+assign_ndr -ndr clock_spacing -all_clocks
 
 report_clock_skew -setup
 report_clock_skew -hold
