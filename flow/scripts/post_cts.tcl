@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # Each SRAM goes on the nearest leaf of the tree that its clock net grew into, so that it is clocked with
-# the registers that take its read data.
+# the registers that take its read data. A leaf takes one SRAM at most, because two SRAM clock pins on one
+# leaf buffer gave its registers 86 ps of slew at SS.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -30,6 +31,7 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+set sram_leaves {}
 foreach {inst_name net_name} $::sram_clocks {
     set pin [[$block findInst $inst_name] findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -37,7 +39,7 @@ foreach {inst_name net_name} $::sram_clocks {
     set best_distance 0
     foreach net [leaf_nets [$block findNet $net_name]] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [lsearch -exact $sram_leaves [$net getName]] >= 0} {
             continue
         }
         lassign [$driver getAvgXY] found x y
@@ -48,6 +50,7 @@ foreach {inst_name net_name} $::sram_clocks {
         }
     }
     $pin connect $best
+    lappend sram_leaves [$best getName]
     puts [format "SRAM %s clock on %s, %.1f um from its driver" $inst_name [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
