@@ -251,7 +251,7 @@ early: place
 CHECK_LOGS = $(BUILD)/checks
 PROJECT_CHECKS = check-floorplan:PASS.utilization check-supply:PASS.supply_pins xcheck:XCHECK.PASS \
                  scan-shift:SCAN.SHIFT.PASS slvt-share:SLVT.SHARE.PASS clock-report:CLOCK.REPORT.PASS \
-                 path-classes:PATH.CLASSES.PASS cell-split:CELL.SPLIT.PASS
+                 path-classes:PATH.CLASSES.PASS cell-split:CELL.SPLIT.PASS power-split:POWER.SPLIT.PASS
 
 # The views are built first, because the command compares the committed ones with them.
 signoff: final

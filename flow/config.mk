@@ -41,10 +41,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # so Yosys builds carry lookahead adders from gates.
 export ADDER_MAP_FILE =
 
-# Yosys's own ABC pass runs, and the liberty mapping takes the delay script. With the area script behind
-# that pass, the prefix adder of the FP32 accumulate (F2 to F3) came out as a ripple of AOI21 and OAI21
-# stages, 39 levels against 23, and missed by 67 ps before placement. The delay script keeps it at 22 levels
-# and still maps 17,000 fewer cells (1,450 um2 of logic) than the flow without the pass.
+# Yosys's own ABC pass runs, and the liberty mapping takes the delay script: 17,000 fewer cells and 1,450 um2
+# less logic than the flow without the pass (run r16). The pair units are mapped as in release 1.0 by the
+# project's synthesis script.
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export SYNTH_ARGS =
 export ABC_AREA = 0
 

@@ -144,6 +144,7 @@ foreach net [extracted_slew_nets] {
 }
 puts "ECO slew violations left on extracted parasitics: [sta::max_slew_violation_count]"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
 # LEGALIZATION

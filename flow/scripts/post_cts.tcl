@@ -156,7 +156,13 @@ report_worst_slack -min
 # REPAIR
 # The flow's constraints leave scan_en free, so this one pass covers both modes, setup at the slow corner
 # and hold at both.
+# The platform bars every cell under 1x drive, the HB delay cells among them, so hold repair strung BUFx2
+# cells of 11 ps each at FF (14,959 of them in release 1.0). HB4xp67 gives 29 ps in 0.10 um2, so the LVT
+# delay cells serve this repair and are barred again after it.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 
 # Setup repair removes buffers from the scan-enable tree, whose paths it times at 1 GHz, and left a 74-load
 # net whose routed slew was 426 ps. Slew and capacitance are repaired again with the flow's margins.
