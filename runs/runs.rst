@@ -22,4 +22,6 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r13", "c41ef79 (scratch)", "rtl check on the synthesized and r12 netlists", "", "", "", "", "", "", "r13_rtl_pairing.rst"
    "r14", "c41ef79", "make signoff, clean checkout", "+8.2 (sign-off)", "0", "-0.8 (sign-off, FF)", "0", "0 (sign-off)", "11,613", "r14_clean_signoff.rst"
    "r15", "7bfc128; release at fe74e79", "make signoff, clean checkout; release run", "+8.9 (sign-off)", "0", "+4.3 (sign-off, FF)", "0", "0 (sign-off)", "11,709", "r15_release.rst"
-   "r16", "fd4c5d3 with ABC settings (scratch)", "placement", "-72.8", "-653.0", "", "", "", "8,660 (placed)", "r16_synthesis_abc.rst"
+   "r16", "fd4c5d3 (build of r15)", "analysis of release 1.0: power by group, hold endpoints by class", "", "", "-60.5 (tree repair, FF)", "", "", "11,709", "r16_release10_breakdown.rst"
+   "r17", "fd4c5d3 with ABC settings (scratch)", "placement", "-72.8", "-653.0", "", "", "", "8,660 (placed)", "r17_synthesis_abc.rst"
+   "r18", "ee19f84, f95b2cd (scratch)", "clock tree on r15's placement", "-26.0 (before repair)", "", "", "", "", "", "r18_clock_tree.rst"

@@ -1,4 +1,4 @@
-r16: ABC back in synthesis
+r17: ABC back in synthesis
 ==========================
 
 Release 1.0 synthesized with ``SYNTH_ARGS = -noabc`` and the ABC area script, because the generic ABC
@@ -65,3 +65,19 @@ broadcast +18.3 ps, ingress +125.9 ps, 69,315 placed cells, 5,834 um2 of logic, 
 209.520 um. Mapping the pair units without the generic pass is therefore the fix for the loop. The flow
 has no setting for a per-module script, so this needs a synthesis script of our own, which was not
 written here.
+
+Pair units
+----------
+
+``flow/scripts/synth.tcl`` now runs the flow's synthesis script unchanged, with its ``synth`` and ``abc``
+commands passed to Yosys through procedures that split the selection: the three ``wde_scale_acc`` modules
+skip the generic pass and take the area script, everything else takes the generic pass and the delay
+script. The full synthesis at commit 05093ce (scratch build, 4 threads) gave::
+
+    CELLS std 66012 area 8190.4 flops 8117 flop_area 2366.9 logic 57895 logic_area 5823.5
+    CLASS fp_loop       193.4 ps  g_pair[1].u_scale_acc/f2_operand_q[25] -> g_pair[1].u_scale_acc/f3_sum_q[15]
+    CLASS broadcast     129.3 ps  u_act/acts[29] -> g_lane[0].u_lane/u_mac/mu_pair_sum_q[31]
+    CLASS ingress       239.2 ps  act_valid -> u_act/act_ready
+
+The FP loop is back at release 1.0's figure, with 15,200 fewer cells and 1,300 um2 less logic. The
+144 merged sign registers remain. Placement of this netlist is part of runs r19.
