@@ -4,7 +4,8 @@ Weight dot engine: design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the timing budgets. Each row below is a case that failed on an earlier
 form of the plan, with the fix that the specification now carries and the test or run that covers it.
-Findings D1 and D2 come from a second reading of the plan.
+Findings D1 and D2 come from a second reading of the plan, and F1 to F3 from the review of release 1.1's
+smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,29 @@ Findings D1 and D2 come from a second reading of the plan.
        copy stale until a copy that the core sampled after the write returns.
      - bench run ``config`` (a configuration write in the first pclk cycles after an enable write, an
        enable pulse while busy)
+   * - F1
+     - Release 1.1, a smaller netlist at 52% starting utilization. The outline falls from 147.744 x 220.320
+       to 141.696 x 211.680 um, so every pin moves (the act pins 4.32 um south, clk from x 73.872 to
+       70.848 um, the top res pin from y 116.50 to 107.88 um) and the M9 straps lose one VSS pin. Keeping
+       release 1.0's outline instead gives 47.8% starting utilization, below the specification's 52%.
+     - high
+     - The outline follows the netlist, as the Floorplan section says. Release 1.1 hands off a new LEF,
+       pin table and Liberty, and the integration notes give the new outline and pin positions.
+     - ``make views`` (LEF pins and outline against the database and the port table), sign-off
+       ``rebuilt``, ``make check-floorplan``
+   * - F2
+     - The Sizing and Floorplan sections quoted 81,535 cells, 9,386 um2 and a core of about 145 by 218 um,
+       which match neither release's floorplan log.
+     - low
+     - Both sections now quote the floorplan's own figures for each release.
+     - run records r17 and r19
+   * - F3
+     - Pair 0's ring column (x 30.8 to 47.6 um) lies over the activation buffer (x 16.4 to 75.4 um with
+       halos), so its compute column cannot sit under its ring as the Floorplan section said.
+     - low
+     - The section now places the compute array east of the activation buffer. This was already so in
+       release 1.0.
+     - layout picture of run r19
 
 Notes that are not faults
 -------------------------

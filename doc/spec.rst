@@ -311,13 +311,20 @@ same settings give 81,535 cells (16,408 um2). Both are above the planned 50,000,
 trees are built as fast carry-lookahead logic for 1 GHz at SS, and 6 lanes is the nearer, so ``LANES`` is 6.
 The figures and the runs that gave them are in the run records.
 
+Release 1.1 maps the same RTL with Yosys's own ABC pass and the ABC delay script, except the three pair
+units, which keep release 1.0's mapping because the pass slowed their FP32 accumulate loop (run r17). This
+gives 66,012 cells, against 81,215 for release 1.0, still the nearer of the two lane counts to the plan.
+
 Floorplan
 ---------
 
 The outline is a rectangle at 1.5:1, long side north-south, sized so that cells and macros fill 52% of the
-core at the floorplan. The floorplan script derives the die from the synthesized area: at 6 lanes, 81,535
-cells of 9,386 um2 plus 7,022 um2 of macros (six 16.72 x 42.0 um rings and two 16.72 x 84.0 um banks) over
-52% give a core of about 31,550 um2, about 145 by 218 um. The figures of each run are in the run records.
+core at the floorplan. The floorplan script derives the die from the synthesized area, so the outline
+follows the netlist. In release 1.1 the floorplan reads 15,189.2 um2 (8,166.8 um2 of standard cells plus
+7,022.4 um2 of macros: six 16.72 x 42.0 um rings and two 16.72 x 84.0 um banks), which gives a core of
+139.536 x 209.520 um and a die of 141.696 x 211.680 um (29,994 um2). Release 1.0's netlist gave a core of
+145.584 x 218.160 um and a die of 147.744 x 220.320 um (32,551 um2). The figures of each run are in the run
+records.
 
 * North half: the ring array, three pair columns. Each has a channel on its west side and the two SRAMs of
   its lanes stacked on its east side, pins (the left edge, M4) facing the channel. Ring control, read
@@ -325,9 +332,10 @@ cells of 9,386 um2 plus 7,022 um2 of macros (six 16.72 x 42.0 um rings and two 1
 * South-west: the activation buffer, with the ingress port registers in a strip at the west pins, bank A
   mirrored (pins east) and bank B (pins west) facing a shared channel that holds the write and read
   registers and the selector.
-* Centre and east of the south half: the compute array, pair columns in lane order under their rings, each
-  pair's scale-and-accumulate unit at its south end, ``stall_q`` and the broadcast register at the array's
-  west middle.
+* Centre and east of the south half, east of the activation buffer: the compute array, pair columns in lane
+  order, each pair's scale-and-accumulate unit at its south end, ``stall_q`` and the broadcast register at
+  the array's west middle. Pair 0's ring column lies over the activation buffer, so only pairs 1 and 2 sit
+  under their rings.
 * East edge: the result FIFO and the res output registers.
 * South edge: APB, the register file, synchronizers, clocks and scan.
 
