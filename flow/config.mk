@@ -73,8 +73,9 @@ export WDE_FLOW_SDC = constraints/wde_flow.sdc
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Extraction after routing took about 22 ps of hold from the global-route estimate, so repair aims higher.
-export HOLD_SLACK_MARGIN = 35
+# The placement estimate lies within 5 ps of the extracted hold slack for 95% of the endpoints at FF (run
+# r16), and the routed ECO mends the rest on extracted parasitics, so repair after the tree aims 6 ps high.
+export HOLD_SLACK_MARGIN = 6
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -86,12 +87,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED ECO
 # Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, mends what the
-# estimates hid and routes the layout again. Hold aims 20 ps above zero, because the route after the repair
-# takes some of it back: 8.5 ps in r12 and 12.8 ps in r14, where a 12 ps margin left one scan path 0.8 ps
-# short at FF.
+# estimates hid and routes the signal nets again. Its timing has no estimate error, so each margin covers
+# only the route after the repair. With the clock nets routed again too, that route took up to 17 ps of
+# hold and 6.5 ps of setup (run r19), so the clock nets now keep their wires, hold aims 6 ps high and setup
+# 15 ps.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_HOLD_MARGIN = 20
-export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 6
+export ECO_SETUP_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
 
 # FINISHING

@@ -14,7 +14,7 @@ set rules {
     other_flop    {DFF* ASYNC_DFF* DHL* DLL*}  .
     eco           *                            {^(sram_clock_buffer_|eco_slew_buffer_)\d+$}
     port_buffer   *                            {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
-    clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_|clkbalance)}
+    clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_|clock_balance_buffer)}
     clock_buffer  {BUF* INV* CKINV* HB*}       clock
     hold_buffer   *                            {^hold\d+$}
     repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$}

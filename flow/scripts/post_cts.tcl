@@ -128,7 +128,10 @@ proc balance_clock {buffer_cell step window passes} {
             set count [expr {int(ceil(($target - $window - $middle) / $step))}]
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             for {set i 0} {$i < $count} {incr i} {
-                insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name clkbalance -net_name clkbalance \
+                # The buffer and its net get different names, since a netlist cannot hold a cell and a
+                # net of one name.
+                insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                    -buffer_name clock_balance_buffer -net_name clock_balance_net \
                     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
                 incr added
             }
