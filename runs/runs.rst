@@ -25,3 +25,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r16", "fd4c5d3 (build of r15)", "analysis of release 1.0: power by group, hold endpoints by class", "", "", "-60.5 (tree repair, FF)", "", "", "11,709", "r16_release10_breakdown.rst"
    "r17", "fd4c5d3 with ABC settings (scratch)", "placement", "-72.8", "-653.0", "", "", "", "8,660 (placed)", "r17_synthesis_abc.rst"
    "r18", "ee19f84, f95b2cd (scratch)", "clock tree on r15's placement", "-26.0 (before repair)", "", "", "", "", "", "r18_clock_tree.rst"
+   "r19", "05093ce with margins (scratch)", "final (GDS), two margin settings", "-1.5 (flow)", "-2.5 (flow)", "-11.2 (flow, SS)", "0", "0 (router)", "9,619", "r19_dev_builds.rst"

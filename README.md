@@ -11,66 +11,68 @@ and repair scripts.
 
 ## Status
 
-**Release 1.0** at commit fe74e79. The routed macro (6 lanes, 8 SRAMs) is signed off:
-`signoff run signoff/wde.toml --release` gives SIGNOFF PASS with an empty `signoff/pending`, and every
-project check passes. The RTL is frozen (see the specification's RTL freeze section), and `doc/release.rst`
-lists the views, their checksums and the known limits.
+**Release 1.0** at commit fe74e79 remains the signed-off release: `signoff run signoff/wde.toml --release`
+gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
+table below, and `doc/release.rst` lists its views, checksums and known limits.
 
-Figures come from run r15, a `make signoff` from a clean checkout of commit 7bfc128 with an empty build
-folder, read by `signoff run` and the project's checks. That run's own verdict failed only `rebuilt`,
-because its commit held no committed views yet, and the project's cell split, which lacked a class for the
-ECO's slew buffers. The
-views it built were then committed, the split was given that class, and the release run at fe74e79 on the
-same build gave `SIGNOFF PASS wde: 30 passed` (run r15). The run records are in `runs/`, and
-`runs/signoff.csv` holds the recorded figures.
+**Release 1.1**, the area and power recovery of the same RTL, is built but not released. Its
+development build (run r20, commit 9a48234, stages up to placement taken from run r19's build of the
+same inputs) was still running when this README was written, so its column in the targets table gives
+the figures of the earlier development build d1b (run r19), which the flow measured and sign-off did not. The release needs a `make signoff` from a clean checkout of the release commit and
+`signoff run signoff/wde.toml --release` at that commit, which were not run. The items still open are in
+`signoff/pending`.
 
-Closed:
+What changed for release 1.1:
 
-- Function: the `signoff` bench, coverage (99.4% of lines, 98.9% of branches), mutants, gate-level
-  simulation of the synthesized and the final netlist, equivalence of the final netlist with the
-  synthesized one, and the RTL check with every register paired. The sustained 4-bit workload measures 576
-  cycles between results with no stall.
-- Timing: setup and hold in modes func and shift at SS, TT and FF with extracted parasitics (setup
-  +8.9 ps, hold +4.3 ps), slew and capacitance, clock skew 97.1 ps, port-register skew 45.4 ps,
-  clock slew 48.1 ps.
-- Routing (0 rule violations), DRC, LVS, clock-domain crossings, constraints and exceptions, the power
-  grid, static IR drop (1.18% on VDD), power (63.5 mW at SS on the workload run, an estimate for the SRAMs' share), placement and macros.
-- Every project check under `make signoff`: floorplan, supply, X after reset, scan shift through all
-  sixteen chains, SLVT share (0.40%), the clock report, the hand-off views and the path classes, and the
-  cell split from commit a64679f on the same build.
+- Synthesis runs Yosys's own ABC pass and maps with the ABC delay script, except the three FP32 pair
+  units, which keep release 1.0's mapping (run r17): 66,020 cells against 81,215.
+- The outline follows the smaller netlist at 52% starting utilization: core 139.536 x 209.520 um, die
+  29,994 um2 against 32,551 (review rows F1 to F3).
+- The clock tree is built without dummy loads and balanced after the build (run r18).
+- Hold repair uses the HB delay cells and margins derived from the measured estimate error (run r16), and
+  the routed ECO keeps the clock nets' wires (run r19).
+- The SDC views are plain SDC per mode and corner, and `scripts/check_views` fails on a view that sources or
+  calls anything outside SDC.
+- `make cell-split` fails above 4,000 hold buffers, `make clock-report` above 50 ps of skew at SS in func,
+  and `make power-split` splits the power by cell group.
 
-Open and known limits:
+Known limits, in both releases:
 
-- A second clean `make signoff` at the release commit was not run. Its design inputs are those of 7bfc128,
-  and r14 and r15 show the flow repeating its databases exactly up to the ECO.
 - `act_unready` cannot rise under the specification's rules, so no bench run raises it. `make
   prove-unready` proves it stays low at vector lengths 32 and 64 and finds no rise to depth 30 at any
-  length. Each task has ended as it should on its own, but the whole target has not finished in one run
-  (length 64 took 7 minutes once and was stopped after 21 minutes another time). The proof at length 128
-  and the unbounded one did not finish in 30 minutes.
-- The lane count is 6, not the planned 8, and the block has about 98,000 placed cells against the planned
-  50,000 (see the specification's Sizing section and run r01). About 16,000 of them are hold buffers
-  (`make cell-split`).
+  length. The whole target has not finished in one run, and the proofs at length 128 and unbounded did not
+  finish in 30 minutes.
+- The lane count is 6, not the planned 8, and the block has more placed cells than the planned 50,000 (see
+  the specification's Sizing section).
 - SRAM timing, power and the DRC of the SRAMs rest on the macros' abstract views (typical Liberty with a
   10% derate, LEF, a stated 1.5 mW each), so those figures are estimates.
 - The kit has no antenna rules and the platform no metal fill rules, so neither is checked.
 
 ## Targets
 
-| Target | Required | Measured | Run |
+Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
+Release 1.1's come from a development build, which is not a release.
+
+| Target | Required | Release 1.0 (r15) | Release 1.1 build |
 |---|---|---|---|
-| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | `signoff` bench, r15 |
-| Setup, both modes, SS/TT/FF | met | +8.9 ps | r15, sign-off |
-| Hold, both modes, SS/TT/FF | met | +4.3 ps | r15, sign-off |
-| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | r15, sign-off |
-| Clock skew, insertion, slew | sign-off `clocks`, `make clock-report` | skew 97.1 ps, mean insertion 292 ps at SS, slew 48.1 ps | r15 |
-| SLVT share | at most 28% of cells | 0.40% | r15, `make slvt-share` |
-| Static IR drop per rail | at most 2% | VDD 1.18% | r15, sign-off (estimate: SRAMs at 1.5 mW) |
-| Outline | 1.5:1, long side N-S, 52% start | 145.584 x 218.160 um core, die 32,551 um2 of at most 32,600 | r15, `make check-floorplan` |
-| Layers | signals M1-M7, supplies M8-M9 | met | r15, sign-off `routing` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | r15, sign-off |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | r15 |
-| Planned size | about 50,000 placed cells | 98,986 cells, 6 lanes, 8 SRAMs | r15 |
+| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) |
+| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | -1.5 ps (flow, d1b) |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | -11.2 ps (flow, d1b) |
+| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | not measured |
+| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | not measured |
+| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | not measured |
+| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,580 (d1b) |
+| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,995 (d1b) |
+| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,619 um2 (d1b, taps included) |
+| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | not measured |
+| Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 |
+| SLVT share | at most 28% of cells | 0.40% | not measured |
+| Static IR drop per rail | at most 2% | VDD 1.18% | VDD 1.28%, VSS 1.43% (flow, d1b) |
+| Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um |
+| Layers | signals M1-M7, supplies M8-M9 | met | met (flow) |
+| Routing, DRC, LVS | clean | clean | 0 router violations (d1b); DRC and LVS not run |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | RTL unchanged |
+| Placed cells | about 50,000 planned | 98,986 | 74,941 (d1b, without fill and decap) |
 
 ## Use
 
@@ -94,16 +96,18 @@ with its figure:
 | `xcheck` | four-state simulation (Icarus): no control output unknown after reset |
 | `scan-shift` | a pattern flushed through all sixteen chains of the final netlist |
 | `slvt-share` | SLVT cells at most 28% of the cells |
-| `clock-report` | skew, insertion delay, gated against free branches and clock slew at each corner and mode |
+| `clock-report` | skew, insertion delay, gated against free branches and clock slew at each corner and mode; fails above 50 ps of skew at SS in func |
 | `views` | hand-off views against the database, the port table and the port budgets (`VIEWS PASS`) |
 | `path-classes` | worst setup path of each path class at SS and worst hold at FF, on sign-off's parasitics |
-| `cell-split` | placed cells and area by class (logic, scan flops, clock, repair and hold buffers, taps) |
+| `cell-split` | placed cells and area by class (logic, scan flops, clock, repair and hold buffers, taps); fails above 4,000 hold buffers |
+| `power-split` | power at SS on the workload by cell group (clock tree, registers, logic, hold and repair buffers, SRAMs) |
 
 A check that fails is open when `signoff/pending` has a row under its name, and fails the target otherwise.
 Each check has a test of its own that must fail on a deliberate fault (`make test-placed-checks test-xcheck
 test-scan-shift test-slvt-share test-views test-report-scripts`). The stages alone are `make synth floorplan place cts route
 final`, the bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF, SDC) and checks them. The LEF, Liberty and SDC views are committed in `views/`.
+and FF, netlist, SPEF, plain SDC per mode and corner) and checks them. The LEF, Liberty and SDC views are
+committed in `views/`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its
 ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and SBY with ABC for
