@@ -87,10 +87,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED ECO
 # Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, mends what the
-# estimates hid and routes the signal nets again. Its timing has no estimate error, so each margin covers
-# only the route after the repair. With the clock nets routed again too, that route took up to 17 ps of
-# hold and 6.5 ps of setup (run r19), so the clock nets now keep their wires, hold aims 6 ps high and setup
-# 15 ps.
+# estimates hid and routes the layout again. Its timing has no estimate error, so each margin covers only the
+# route after the repair. That route moves the clock wires too, and in run r19 it took 6.5 ps of setup and
+# up to 17 ps of hold at a 6 ps hold margin. Setup aims 15 ps high. Hold stays at 6 ps, which kept the hold
+# cells under 4,000 but leaves the route's loss open (run r20 kept the clock wires and failed the router's
+# connectivity check).
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_MARGIN = 6
 export ECO_SETUP_MARGIN = 15

@@ -46,3 +46,34 @@ Fixes (commit 9a48234): the ECO keeps the wires of every clock net that it did n
 the signal nets again as before; the ECO repairs setup to 15 ps, because the route after it took 6.5 ps;
 the balancing buffers and their nets are named apart. A third build (d1c) with the 15 ps setup margin
 alone was stopped after its repair, in favour of the build below.
+
+r20: ECO that keeps the clock wires
+-----------------------------------
+
+Commit 9a48234 (scratch worktree, 14 threads), from r19's placed database of the same inputs. The tree
+matched d1b's exactly (3,828 hold cells, ``worst slack min 5.78``). The ECO found::
+
+    ECO before setup misses 10 hold misses 106
+    [INFO RSZ-0051] Resized 78 instances: 6 up, 0 up match, 0 down, 72 VT
+    [INFO RSZ-0046] Found 233 endpoints with hold violations.
+    ECO changes: 198 new cells, 76 resized, 0 moved, 570 nets to route again, 1638 clock nets kept
+
+Setup was repaired to +15.3 ps and hold to +6.0 ps on extracted parasitics. The route with the clock wires
+kept began at 66,931 violations (about 12,000 when every wire is routed again), reached 0, and then
+failed its connectivity check on a kept clock net::
+
+    INSTTERM: (INST/CELL/TERM/NET) u_fifo/u_output_gate/u_icg ICGx1_ASAP7_75t_L GCLK u_fifo/output_clk
+    [ERROR DRT-0206] checkConnectivity error.
+
+So the router does not keep part of the old routing in this session, as run r07 found for all of it. The
+ECO is back to routing every wire again (commit after 9a48234), and the hold that this route takes
+remains open.
+
+Counting note: the repair's own ``Inserted N hold buffers`` line counts insertions, not cells. d1b's ECO
+reported 4 and added 167 HB4xp67 cells (3,828 in ``5_2_route.odb``, 3,995 in ``6_final.odb``).
+
+Not run
+-------
+
+Sign-off on any release 1.1 layout: d1b's stopped in the netlist reader, and no build after it reached
+GDS. Power, skew on the routed layout, DRC and LVS of release 1.1 are therefore not measured.

@@ -26,3 +26,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r17", "fd4c5d3 with ABC settings (scratch)", "placement", "-72.8", "-653.0", "", "", "", "8,660 (placed)", "r17_synthesis_abc.rst"
    "r18", "ee19f84, f95b2cd (scratch)", "clock tree on r15's placement", "-26.0 (before repair)", "", "", "", "", "", "r18_clock_tree.rst"
    "r19", "05093ce with margins (scratch)", "final (GDS), two margin settings", "-1.5 (flow)", "-2.5 (flow)", "-11.2 (flow, SS)", "0", "0 (router)", "9,619", "r19_dev_builds.rst"
+   "r20", "9a48234 (scratch)", "ECO route with clock wires kept (failed, DRT-0206)", "+15.3 (ECO, extracted)", "", "+6.0 (ECO, extracted)", "0", "", "", "r19_dev_builds.rst"

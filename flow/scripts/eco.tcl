@@ -190,44 +190,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CLOCK WIRES
-# The clock nets keep their routed wires unless the ECO changed them. Routed again from their guides, they
-# moved clock arrivals enough to take up to 17 ps of hold from paths that the repair had just passed
-# (run r19).
-set clock_nets {}
-set pending {}
-foreach port {clk pclk} {
-    lappend pending [[$block findBTerm $port] getNet]
-}
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $clock_nets [$net getName]]} {
-        continue
-    }
-    dict set clock_nets [$net getName] $net
-    foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        if {[$pin getIoType] ne "INPUT" || ![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-}
-set kept_clock_nets 0
-
-# Every other wire goes. With all the old wires kept (run r07), the router flagged 1.9 million violations
-# and crashed.
+# The router is given no wire to start from. With the old wires kept (run r07), it flagged 1.9 million
+# violations and crashed.
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
-        continue
-    }
-    if {[dict exists $clock_nets [$net getName]] && ![dict exists $changed_nets [$net getName]]} {
-        incr kept_clock_nets
         continue
     }
     set wire [$net getWire]
@@ -236,7 +202,7 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO changes: $new_cells new cells, $resized_cells resized, $moved_cells moved,\
-    [dict size $changed_nets] nets to route again, $kept_clock_nets clock nets kept"
+    [dict size $changed_nets] nets to route again"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -15,12 +15,13 @@ and repair scripts.
 gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
 table below, and `doc/release.rst` lists its views, checksums and known limits.
 
-**Release 1.1**, the area and power recovery of the same RTL, is built but not released. Its
-development build (run r20, commit 9a48234, stages up to placement taken from run r19's build of the
-same inputs) was still running when this README was written, so its column in the targets table gives
-the figures of the earlier development build d1b (run r19), which the flow measured and sign-off did not. The release needs a `make signoff` from a clean checkout of the release commit and
-`signoff run signoff/wde.toml --release` at that commit, which were not run. The items still open are in
-`signoff/pending`.
+**Release 1.1**, the area and power recovery of the same RTL, is not released and not signed off. Its
+development build d1b (run r19) reached GDS with 3,995 hold cells, 1,580 clock buffers, 9,619 um2 of
+standard cells and a die of 29,994 um2, all within this release's targets, but the routed ECO's second
+route takes up to 17 ps of hold back (the flow's final report read -11.2 ps of hold and -1.5 ps of setup
+on build d1b), and the one attempt to keep the clock wires through that route failed the router's
+connectivity check. No sign-off run has judged a release 1.1 layout, so its power, routed skew, DRC and LVS
+are not measured. The items still open are in `signoff/pending`, and the targets table gives d1b's figures.
 
 What changed for release 1.1:
 
@@ -29,8 +30,8 @@ What changed for release 1.1:
 - The outline follows the smaller netlist at 52% starting utilization: core 139.536 x 209.520 um, die
   29,994 um2 against 32,551 (review rows F1 to F3).
 - The clock tree is built without dummy loads and balanced after the build (run r18).
-- Hold repair uses the HB delay cells and margins derived from the measured estimate error (run r16), and
-  the routed ECO keeps the clock nets' wires (run r19).
+- Hold repair uses the HB delay cells and a 6 ps margin derived from the measured estimate error (run r16),
+  and the routed ECO repairs setup to 15 ps (run r19).
 - The SDC views are plain SDC per mode and corner, and `scripts/check_views` fails on a view that sources or
   calls anything outside SDC.
 - `make cell-split` fails above 4,000 hold buffers, `make clock-report` above 50 ps of skew at SS in func,
@@ -51,7 +52,8 @@ Known limits, in both releases:
 ## Targets
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
-Release 1.1's come from a development build, which is not a release.
+Release 1.1's come from development build d1b (run r19, commit 05093ce with 6 ps hold margins), as the
+flow measured them; sign-off has not judged that layout.
 
 | Target | Required | Release 1.0 (r15) | Release 1.1 build |
 |---|---|---|---|
