@@ -86,16 +86,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED ECO
-# Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, mends what the
-# estimates hid and routes the layout again. Its timing has no estimate error, so each margin covers only the
-# route after the repair. That route moves the clock wires too, and in run r19 it took 6.5 ps of setup and
-# up to 17 ps of hold at a 6 ps hold margin. Setup aims 15 ps high. Hold stays at 6 ps, which kept the hold
-# cells under 4,000 but leaves the route's loss open (run r20 kept the clock wires and failed the router's
-# connectivity check).
+# Before the filler cells go in, eco.tcl times the routed layout with extracted parasitics, removes the hold
+# cells that the extraction shows idle, mends what the estimates hid, and routes again only the nets that it
+# changed. Every other wire stays, the clock tree's included, so each margin covers only the new cells' own
+# wires. Routing every wire again (run r19) took 6.5 ps of setup and up to 17 ps of hold; run r21 kept the
+# wires.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_MARGIN = 6
 export ECO_SETUP_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
+# The SRAMs' clock buffers are placed in the ECO, and one SRAM input lost 6 ps of hold from the repair to
+# sign-off in run r21, so SRAM inputs are repaired that much higher.
+export ECO_SRAM_HOLD_EXTRA = 6
 
 # FINISHING
 # Filler cells close every row after routing. Metal fill stays off, because the platform gives the flow no

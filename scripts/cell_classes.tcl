@@ -3,7 +3,8 @@
 # master and a regular expression on the instance name below its module path. Names are those that the
 # tools give: Yosys numbers its cells (_123_) and names flops after their register ($_DFF_P_), the tree
 # builder uses clkbuf, clkload and delaybuf, and the repair steps use their own prefixes, under the module
-# of the cell that they repair.
+# of the cell that they repair. The first buffer that a setup repair inserts to split loads has no number
+# (run r21).
 set rules {
     macro         block                        .
     tap           {TAPCELL*}                   .
@@ -17,7 +18,7 @@ set rules {
     clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_|clock_balance_buffer)}
     clock_buffer  {BUF* INV* CKINV* HB*}       clock
     hold_buffer   *                            {^hold\d+$}
-    repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$}
+    repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$|^split$}
     logic         *                            {^_\d+_$}
 }
 set classes {}

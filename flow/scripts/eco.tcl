@@ -1,20 +1,51 @@
 # ROUTED ECO
 # The routed layout is timed with extracted parasitics, as sign-off times it, and the misses that the
-# estimates hid are mended in place: hold buffers, resized cells and buffered slews. The touched nets are
-# routed globally again, every signal wire is removed, and the detailed route starts afresh from the guides,
-# in this session of its own.
+# estimates hid are mended in place: hold buffers, resized cells and buffered slews, after the hold cells
+# that the extraction shows idle are removed. Only the nets that the repair changed lose their wires and
+# are routed again; every other wire, the clock tree's included, stays as the detailed route left it, so
+# the timing that the repair saw is the timing that the layout keeps.
 #
-# The extraction rewrites the routed wires in the database. Extracting the final layout here (runs r09 to
-# r11) left it with 24,000 rule violations at sign-off and shapes missing from the GDS, so the extracted
-# timing after the ECO comes from the final report, in a session that writes nothing.
+# The extraction rewrites the routed wires in the session that runs it. Extracting the final layout in its
+# writing session (runs r09 to r11) left 24,000 rule violations at sign-off and shapes missing from the GDS,
+# and a route that kept old wires after an extraction in this session failed (1.9 million violations in run
+# r07, a broken clock net in run r20). So the routed layout is extracted by eco_extract.tcl in a child
+# session that writes only the SPEF and the list of idle hold cells (run r21), and the extracted timing
+# after the ECO comes from the final report, in a session that writes nothing.
 set block [ord::get_db_block]
+set ::eco_script [info script]
 
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+proc extract_in_child {spef} {
+    set log [file rootname $spef].log
+    set ::env(ECO_SPEF) $spef
+    set ::env(ECO_HOLD_RECOVERY) $::env(RESULTS_DIR)/5_2_eco_hold_recovery.txt
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+            [file join [file dirname $::eco_script] eco_extract.tcl] > $log 2>@1} message]} {
+        error "ECO extraction failed, see $log: $message"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "ECO extraction wrote no SPEF, see $log"
+    }
+    if {![file exists $::env(ECO_HOLD_RECOVERY)]} {
+        error "ECO extraction wrote no hold cell list, see $log"
+    }
+}
+
+proc read_extracted {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+}
+
+# Pins of a net, as one sorted string: a net whose string changes needs its wires again.
+proc net_pins {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    foreach pin [$net getBTerms] {
+        lappend pins [$pin getName]
+    }
+    return [join [lsort $pins] " "]
 }
 
 proc report_eco_timing {label} {
@@ -81,7 +112,8 @@ proc split_net_loads {net group_size index_name} {
 # TIMING BEFORE
 # The written SDC already holds the port budgets with their reference registers from the built tree.
 set_propagated_clock [all_clocks]
-extract_and_read $::env(RESULTS_DIR)/5_2_eco_before.spef
+extract_in_child $::env(RESULTS_DIR)/5_2_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/5_2_eco_before.spef
 report_eco_timing before
 
 # STATE BEFORE
@@ -91,9 +123,62 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
 }
+set routed_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set routed_pins [$net getName] [net_pins $net]
+    }
+}
+
+# HOLD CELL RECOVERY
+# The repair after the tree inserted its hold cells against placement estimates, 6 ps high. On extracted
+# parasitics some carry more slack than they need. The extraction session lists them (eco_extract.tcl), and
+# they go here, before setup and hold are repaired, so that the hold repair below catches any endpoint that a
+# removal took under its margin. They go before the incremental global route starts, since its net merge
+# failed on some of them (GRT-0703, run r21), and the joined nets are handed to it once it has started.
+set recovery_list [open $::env(RESULTS_DIR)/5_2_eco_hold_recovery.txt]
+set recovery_names [split [string trim [read $recovery_list]] "\n"]
+close $recovery_list
+set removed_hold_cells 0
+set refused_hold_cells 0
+set joined_pins {}
+foreach name $recovery_names {
+    # remove_buffers strips every buffer when its argument matches nothing.
+    set cell [sta::find_instance $name]
+    if {$cell eq "" || $cell eq "NULL"} {
+        error "ECO hold cell recovery: no instance $name"
+    }
+    set inst [$block findInst $name]
+    set loads {}
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin getInst] ne $inst} {
+            lappend loads $pin
+        }
+    }
+    set before [llength [$block getInsts]]
+    remove_buffers $cell
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed == 0} {
+        incr refused_hold_cells
+    } elseif {$removed == 1} {
+        incr removed_hold_cells
+        lappend joined_pins {*}$loads
+    } else {
+        error "ECO hold cell recovery: removing $name took $removed cells"
+    }
+}
+set joined_nets {}
+foreach pin $joined_pins {
+    dict set joined_nets [[$pin getNet] getName] [$pin getNet]
+}
+puts "ECO hold cell recovery: $removed_hold_cells of [llength $recovery_names] listed hold cells removed,\
+    $refused_hold_cells refused, [dict size $joined_nets] nets joined"
 
 # Global routing follows every change from here on.
 global_route -start_incremental
+foreach net [dict values $joined_nets] {
+    grt::add_net_to_route $net
+}
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a clock buffer of its own, fed from the input of the leaf buffer that the tree script hung
@@ -123,6 +208,7 @@ foreach inst [$block getInsts] {
     puts "SRAM [$inst getName] clock on its own buffer, fed from [$feed getName]"
     incr index
 }
+set sram_count $index
 global_connect
 
 # REPAIR
@@ -130,9 +216,7 @@ global_connect
 # and the extracted parasitics are read again for setup and hold.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
-}
+read_extracted $::env(RESULTS_DIR)/5_2_eco_before.spef
 
 # EXTRACTED SLEW
 # The estimates missed two dense aligner nets by a factor of three (124 ps estimated, 362 ps extracted at
@@ -143,7 +227,37 @@ foreach net [extracted_slew_nets] {
     split_net_loads $net 16 slew_index
 }
 puts "ECO slew violations left on extracted parasitics: [sta::max_slew_violation_count]"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+
+# SRAM INPUTS
+# The SRAM clock buffers above are placed in this ECO, so their wires are still estimates when hold is
+# repaired: one SRAM input lost 6 ps between this repair and sign-off in run r21. Their clock pins carry that
+# much more hold uncertainty during the repair, and the check below fails if the tool ignored it.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] \
+    -filter "name == clk"]
+if {[llength $sram_clock_pins] != $sram_count || $sram_count == 0} {
+    error "ECO: [llength $sram_clock_pins] SRAM clock pins for $sram_count SRAMs"
+}
+set sram_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] \
+    -filter "direction == input && name != clk"]
+proc worst_hold {pins} {
+    set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+# A pin's hold uncertainty replaces its clock's, so the clock's own is measured first.
+set sram_hold_before [worst_hold $sram_data_pins]
+set_clock_uncertainty -hold 0 $sram_clock_pins
+set clock_hold_uncertainty [expr {[worst_hold $sram_data_pins] - $sram_hold_before}]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $::env(ECO_SRAM_HOLD_EXTRA)}] $sram_clock_pins
+set sram_hold_after [worst_hold $sram_data_pins]
+puts "ECO SRAM inputs: worst hold slack $sram_hold_before ps, $sram_hold_after ps with\
+    $::env(ECO_SRAM_HOLD_EXTRA) ps more than the clock's $clock_hold_uncertainty ps of hold uncertainty"
+if {abs($sram_hold_before - $sram_hold_after - $::env(ECO_SRAM_HOLD_EXTRA)) > 0.5} {
+    error "ECO: the SRAM clock pins' hold uncertainty moved their slack by\
+        [expr {$sram_hold_before - $sram_hold_after}] ps, not $::env(ECO_SRAM_HOLD_EXTRA) ps"
+}
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
 
@@ -167,6 +281,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
+# A net is routed again when a cell on it is new, resized or moved, or when its pins changed: the SRAM clock
+# buffers take pins off leaf nets, and setup repair can remove buffers and join their nets.
 set changed_nets {}
 set new_cells 0
 set resized_cells 0
@@ -189,20 +305,35 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# The router is given no wire to start from. With the old wires kept (run r07), it flagged 1.9 million
-# violations and crashed.
+set repinned_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+        dict set changed_nets $name $net
+        incr repinned_nets
+    }
+}
+set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire eq "NULL"} {
+        continue
+    }
+    if {[dict exists $changed_nets [$net getName]]} {
         odb::dbWire_destroy $wire
+    } else {
+        incr kept_wires
     }
 }
 puts "ECO changes: $new_cells new cells, $resized_cells resized, $moved_cells moved,\
-    [dict size $changed_nets] nets to route again"
+    [dict size $changed_nets] nets to route again ($repinned_nets by their pins alone), $kept_wires nets keep\
+    their wires"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
