@@ -15,13 +15,15 @@ and repair scripts.
 gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
 table below, and `doc/release.rst` lists its views, checksums and known limits.
 
-**Release 1.1**, the area and power recovery of the same RTL, is not released and not signed off. Its
-development build d1b (run r19) reached GDS with 3,995 hold cells, 1,580 clock buffers, 9,619 um2 of
-standard cells and a die of 29,994 um2, all within this release's targets, but the routed ECO's second
-route takes up to 17 ps of hold back (the flow's final report read -11.2 ps of hold and -1.5 ps of setup
-on build d1b), and the one attempt to keep the clock wires through that route failed the router's
-connectivity check. No sign-off run has judged a release 1.1 layout, so its power, routed skew, DRC and LVS
-are not measured. The items still open are in `signoff/pending`, and the targets table gives d1b's figures.
+**Release 1.1**, the area and power recovery of the same RTL, is not released and not signed off. The
+flow at this commit builds layout e4 of run r21, on which sign-off's timing and power checks (`signoff run
+--only timing,power`) read setup +14.5 ps at SS, hold +0.31 ps at FF with no miss, and 62.4 mW; `make
+cell-split` counts 3,923 hold buffers and 9,612 um2 of standard cells, and `make clock-report` read 46.4 ps
+of skew at SS in func on e2, whose tree e4 shares. Power misses this release's goal of 61.0 mW: the clock
+balancing buffers draw 3.2 mW. Balancing with BUFx3 (build f1) gave 60.1 mW but 64.8 ps of skew and two
+hold misses of 4.9 ps, so it is not in the flow. No full sign-off, clean `make signoff` or release run has
+judged a release 1.1 layout, so DRC, LVS, IR drop and the views of release 1.1 are not measured by sign-off.
+The items still open are in `signoff/pending`.
 
 What changed for release 1.1:
 
@@ -32,6 +34,9 @@ What changed for release 1.1:
 - The clock tree is built without dummy loads and balanced after the build (run r18).
 - Hold repair uses the HB delay cells and a 6 ps margin derived from the measured estimate error (run r16),
   and the routed ECO repairs setup to 15 ps (run r19).
+- The routed ECO extracts in a session of its own, routes again only the nets that it changed and keeps
+  every other wire, removes the tree's hold cells that extraction shows idle, and repairs SRAM inputs 6 ps
+  higher (run r21).
 - The SDC views are plain SDC per mode and corner, and `scripts/check_views` fails on a view that sources or
   calls anything outside SDC.
 - `make cell-split` fails above 4,000 hold buffers, `make clock-report` above 50 ps of skew at SS in func,
@@ -52,29 +57,30 @@ Known limits, in both releases:
 ## Targets
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
-Release 1.1's come from development build d1b (run r19, commit 05093ce with 6 ps hold margins), as the
-flow measured them; sign-off has not judged that layout.
+Release 1.1's come from build e4 of run r21 (the flow of this commit, built in a scratch worktree from run
+r20's routed database), as sign-off's timing and power checks and the project's reports measured them;
+the full sign-off has not judged that layout. Skew is e2's, whose tree e4 shares.
 
 | Target | Required | Release 1.0 (r15) | Release 1.1 build |
 |---|---|---|---|
 | 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) |
-| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | -1.5 ps (flow, d1b) |
-| Hold, both modes, SS/TT/FF | met | +4.3 ps | -11.2 ps (flow, d1b) |
+| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +14.5 ps (e4) |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | +0.31 ps at FF (e4) |
 | Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | not measured |
-| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | not measured |
-| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | not measured |
-| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,580 (d1b) |
-| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,995 (d1b) |
-| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,619 um2 (d1b, taps included) |
-| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | not measured |
+| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 46.4 ps (e2) |
+| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 339.5 ps at SS, worst slew 155.6 ps (clock-report, e2); sign-off `clocks` not run |
+| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,580 (e4) |
+| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,923 (e4) |
+| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,612 um2 (e4, cell split, taps included) |
+| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 62.4 mW (e4, missed) |
 | Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 |
 | SLVT share | at most 28% of cells | 0.40% | not measured |
-| Static IR drop per rail | at most 2% | VDD 1.18% | VDD 1.28%, VSS 1.43% (flow, d1b) |
+| Static IR drop per rail | at most 2% | VDD 1.18% | not measured on e4 (d1b: VDD 1.28%, VSS 1.43%, flow) |
 | Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um |
 | Layers | signals M1-M7, supplies M8-M9 | met | met (flow) |
-| Routing, DRC, LVS | clean | clean | 0 router violations (d1b); DRC and LVS not run |
+| Routing, DRC, LVS | clean | clean | 0 router violations (e4); DRC and LVS not run |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | RTL unchanged |
-| Placed cells | about 50,000 planned | 98,986 | 74,941 (d1b, without fill and decap) |
+| Placed cells | about 50,000 planned | 98,986 | 74,862 (e4, without fill and decap) |
 
 ## Use
 
