@@ -128,5 +128,40 @@ feeds an activation bank's SRAM clock buffer. The ECO places that buffer on the 
 times it on estimates with the platform's clock wire RC (51 ohm/um), so it saw the launch later than
 routed, by about 10 ps here.
 
-Next: calibrate the balance with the measured routed delay per balancing buffer, and place the SRAM clock
-buffers with the tree, so that they are routed and extracted before the ECO (build f2).
+Build f2: calibrated balance, SRAM clock buffers with the tree
+---------------------------------------------------------------
+
+Build f2 (scratch, from r20's placement, 14 threads) made three changes, none of which is in the flow at
+the commit of this record:
+
+- The balance uses BUFx3 and counts 7.3 ps more for each balancing buffer than the estimate gives, both
+  when it counts the buffers a group needs and when it re-times a group that already has some, with a
+  window of 20 ps: ``balance_clock BUFx3_ASAP7_75t_L 16 7.3 20 2``.
+- The SRAM clock buffers go in after the tree and before the balance (moved from the ECO), so that the
+  balance sees the leaves as they stay and the ECO's extraction sees their wires; the ECO's extra SRAM hold
+  uncertainty goes with them.
+- The ECO's setup repair runs with ``-skip_buffer_removal`` (below).
+
+The balance added 526 and then 90 buffers (616 against f1's 580); the second pass raised its target from
+409.9 to 420.0 ps, so the estimate gives a BUFx3 stage somewhat more than the 16 ps step. ``clock_report.tcl``
+on f2's routed database before the ECO, with the ECO's extraction, read 36.4 ps of skew at SS in func
+(insertion 314.0 to 350.4 ps, worst clock slew 140.9 ps), against 64.8 ps on f1 and 46.4 ps on e2. The
+ECO does not touch clock nets in f2, so this is the skew that it would hand on.
+
+f2's routed database started the ECO 68 ps short of setup on 192 endpoints (f1: 39 ps, e1: 12 ps), worst
+on scan enable pins behind a 38-pin repair buffer net, and the ECO stopped three times in the tools:
+
+- With the global router started before the repairs, the setup repair's buffer removal estimated slews on
+  that net from its global route and stopped: ``[ERROR RSZ-0074] Failed to build tree from global routes
+  for pin 'place7233/Y' and net 'net7232' ...: found route to 1 pins, expected 38``. Routing the joined
+  nets of the hold cell recovery globally first did not change it.
+- With the router started only after the repairs, the same move crashed (signal 11 in
+  ``grt::GlobalRouter::getPinGridPositions`` under ``rsz::UnbufferMove::doMove``).
+- With buffer removal left out of the setup repair, the ECO repaired setup to +15.6 ps and hold to +6.0 ps
+  on extracted parasitics (115 hold cells recovered, 314 new cells), and the route then stopped on a pin
+  that it had not been asked to route: ``[ERROR DRT-1231] Pin u_act/read_q\[120\]$_DFF_P_/SI does not
+  have access point``. The pin's own net was not among those routed again.
+
+So f2 reached no final layout, and its power, hold and setup after the ECO are not measured. Next: on a
+DRT-1231, remove the wires of the named pin's nets and route again, then judge f2 in full; and find why
+f2's scan enable paths start 68 ps short.

@@ -27,4 +27,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r18", "ee19f84, f95b2cd (scratch)", "clock tree on r15's placement", "-26.0 (before repair)", "", "", "", "", "", "r18_clock_tree.rst"
    "r19", "05093ce with margins (scratch)", "final (GDS), two margin settings", "-1.5 (flow)", "-2.5 (flow)", "-11.2 (flow, SS)", "0", "0 (router)", "9,619", "r19_dev_builds.rst"
    "r20", "9a48234 (scratch)", "ECO route with clock wires kept (failed, DRT-0206)", "+15.3 (ECO, extracted)", "", "+6.0 (ECO, extracted)", "0", "", "", "r19_dev_builds.rst"
-   "r21", "03a233c with ECO changes (scratch)", "routed ECO keeping wires; hold cell recovery; BUFx3 balance (f1)", "+14.5 (sign-off, e4)", "0", "+0.31 (sign-off, FF, e4)", "0", "0 (router)", "9,612", "r21_routed_eco.rst"
+   "r21", "03a233c with ECO changes (scratch)", "routed ECO keeping wires; hold cell recovery; BUFx3 balance (f1, f2: ECO stopped)", "+14.5 (sign-off, e4)", "0", "+0.31 (sign-off, FF, e4)", "0", "0 (router)", "9,612", "r21_routed_eco.rst"

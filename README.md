@@ -21,7 +21,9 @@ flow at this commit builds layout e4 of run r21, on which sign-off's timing and 
 cell-split` counts 3,923 hold buffers and 9,612 um2 of standard cells, and `make clock-report` read 46.4 ps
 of skew at SS in func on e2, whose tree e4 shares. Power misses this release's goal of 61.0 mW: the clock
 balancing buffers draw 3.2 mW. Balancing with BUFx3 (build f1) gave 60.1 mW but 64.8 ps of skew and two
-hold misses of 4.9 ps, so it is not in the flow. No full sign-off, clean `make signoff` or release run has
+hold misses of 4.9 ps, so it is not in the flow. A BUFx3 balance calibrated by the measured routed delay
+per buffer (build f2) read 36.4 ps of skew before its ECO, but that ECO stopped in the tools and f2 has no
+final layout (run r21). No full sign-off, clean `make signoff` or release run has
 judged a release 1.1 layout, so DRC, LVS, IR drop and the views of release 1.1 are not measured by sign-off.
 The items still open are in `signoff/pending`.
 
