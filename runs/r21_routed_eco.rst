@@ -149,7 +149,7 @@ on f2's routed database before the ECO, with the ECO's extraction, read 36.4 ps 
 ECO does not touch clock nets in f2, so this is the skew that it would hand on.
 
 f2's routed database started the ECO 68 ps short of setup on 192 endpoints (f1: 39 ps, e1: 12 ps), worst
-on scan enable pins behind a 38-pin repair buffer net, and the ECO stopped three times in the tools:
+on scan enable pins behind a 38-pin repair buffer net, and the ECO stopped four times in the tools:
 
 - With the global router started before the repairs, the setup repair's buffer removal estimated slews on
   that net from its global route and stopped: ``[ERROR RSZ-0074] Failed to build tree from global routes
@@ -161,7 +161,10 @@ on scan enable pins behind a 38-pin repair buffer net, and the ECO stopped three
   on extracted parasitics (115 hold cells recovered, 314 new cells), and the route then stopped on a pin
   that it had not been asked to route: ``[ERROR DRT-1231] Pin u_act/read_q\[120\]$_DFF_P_/SI does not
   have access point``. The pin's own net was not among those routed again.
+- A fourth run removed the wires of that cell's five nets after the DRT-1231 and started the global route
+  again for them, which stopped at once: ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum
+  allowed. (203, 292) usage=65535 limit=3300``.
 
-So f2 reached no final layout, and its power, hold and setup after the ECO are not measured. Next: on a
-DRT-1231, remove the wires of the named pin's nets and route again, then judge f2 in full; and find why
-f2's scan enable paths start 68 ps short.
+So f2 reached no final layout, and its power, hold and setup after the ECO are not measured. Next: find
+why f2's scan enable paths start 68 ps short, which drove the setup repair into these moves, and route
+the pin of a DRT-1231 again without a second incremental global route in the same session.
