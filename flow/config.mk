@@ -92,12 +92,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # wires. Routing every wire again (run r19) took 6.5 ps of setup and up to 17 ps of hold; run r21 kept the
 # wires.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
+# Violations that the ECO's route leaves are routed again in sessions of their own (run r22).
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco_reroute.tcl
 export ECO_HOLD_MARGIN = 6
 export ECO_SETUP_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
-# The SRAMs' clock buffers are placed in the ECO, and one SRAM input lost 6 ps of hold from the repair to
-# sign-off in run r21, so SRAM inputs are repaired that much higher.
-export ECO_SRAM_HOLD_EXTRA = 6
 
 # FINISHING
 # Filler cells close every row after routing. Metal fill stays off, because the platform gives the flow no

@@ -4,7 +4,8 @@
 # tools give: Yosys numbers its cells (_123_) and names flops after their register ($_DFF_P_), the tree
 # builder uses clkbuf, clkload and delaybuf, and the repair steps use their own prefixes, under the module
 # of the cell that they repair. The first buffer that a setup repair inserts to split loads has no number
-# (run r21).
+# (run r21). The SRAMs' clock buffers are placed with the tree (run r22), and the ECO's own delay cells take
+# the hold repair's name.
 set rules {
     macro         block                        .
     tap           {TAPCELL*}                   .
@@ -13,9 +14,9 @@ set rules {
     clock_gate    {ICG*}                       .
     scan_flop     {SDF*}                       .
     other_flop    {DFF* ASYNC_DFF* DHL* DLL*}  .
-    eco           *                            {^(sram_clock_buffer_|eco_slew_buffer_)\d+$}
+    eco           *                            {^eco_slew_buffer_\d+$}
     port_buffer   *                            {^(input|output)\d+$|^scan_(in|out)_buffer_\d+$}
-    clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_|clock_balance_buffer)}
+    clock_buffer  *                            {^(clkbuf_|clkload\d|delaybuf_|clock_balance_buffer|sram_clock_buffer_)}
     clock_buffer  {BUF* INV* CKINV* HB*}       clock
     hold_buffer   *                            {^hold\d+$}
     repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$|^split$}

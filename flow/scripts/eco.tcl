@@ -135,7 +135,7 @@ foreach net [$block getNets] {
 # parasitics some carry more slack than they need. The extraction session lists them (eco_extract.tcl), and
 # they go here, before setup and hold are repaired, so that the hold repair below catches any endpoint that a
 # removal took under its margin. They go before the incremental global route starts, since its net merge
-# failed on some of them (GRT-0703, run r21), and the joined nets are handed to it once it has started.
+# failed on some of them (GRT-0703, run r21); the joined nets are routed again with every changed net.
 set recovery_list [open $::env(RESULTS_DIR)/5_2_eco_hold_recovery.txt]
 set recovery_names [split [string trim [read $recovery_list]] "\n"]
 close $recovery_list
@@ -176,40 +176,6 @@ puts "ECO hold cell recovery: $removed_hold_cells of [llength $recovery_names] l
 
 # Global routing follows every change from here on.
 global_route -start_incremental
-foreach net [dict values $joined_nets] {
-    grt::add_net_to_route $net
-}
-
-# SRAM CLOCK BUFFERS
-# Each SRAM gets a clock buffer of its own, fed from the input of the leaf buffer that the tree script hung
-# it on, so that the macro's pin and wire stay off the registers' leaf net. Both activation banks on one
-# leaf gave two registers a clock slew of 80 ps at TT against sign-off's 60 ps (run r10).
-set units [$block getDbUnitsPerMicron]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-foreach inst [$block getInsts] {
-    if {![string match fakeram_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    set leaf [[[$pin getNet] getFirstOutput] getInst]
-    set feed [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    lassign [$pin getAvgXY] found x y
-    $buffer setLocation [expr {int($x - 3 * $units)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
-    assign_ndr -ndr clock_spacing -net sram_clock_$index
-    puts "SRAM [$inst getName] clock on its own buffer, fed from [$feed getName]"
-    incr index
-}
-set sram_count $index
-global_connect
 
 # REPAIR
 # repair_design judges slew on estimates only, so it runs on placement estimates with the flow's margin,
@@ -228,38 +194,61 @@ foreach net [extracted_slew_nets] {
 }
 puts "ECO slew violations left on extracted parasitics: [sta::max_slew_violation_count]"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# Buffer removal is left out: its slew estimate builds the net from global routes and stopped on a 38-pin
+# scan enable net (RSZ-0074, then a crash in the router's pin query, run r21).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal
 
-# SRAM INPUTS
-# The SRAM clock buffers above are placed in this ECO, so their wires are still estimates when hold is
-# repaired: one SRAM input lost 6 ps between this repair and sign-off in run r21. Their clock pins carry that
-# much more hold uncertainty during the repair, and the check below fails if the tool ignored it.
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] \
-    -filter "name == clk"]
-if {[llength $sram_clock_pins] != $sram_count || $sram_count == 0} {
-    error "ECO: [llength $sram_clock_pins] SRAM clock pins for $sram_count SRAMs"
-}
-set sram_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] \
-    -filter "direction == input && name != clk"]
-proc worst_hold {pins} {
-    set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
-    return [get_property [lindex $paths 0] slack]
-}
-# A pin's hold uncertainty replaces its clock's, so the clock's own is measured first.
-set sram_hold_before [worst_hold $sram_data_pins]
-set_clock_uncertainty -hold 0 $sram_clock_pins
-set clock_hold_uncertainty [expr {[worst_hold $sram_data_pins] - $sram_hold_before}]
-set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $::env(ECO_SRAM_HOLD_EXTRA)}] $sram_clock_pins
-set sram_hold_after [worst_hold $sram_data_pins]
-puts "ECO SRAM inputs: worst hold slack $sram_hold_before ps, $sram_hold_after ps with\
-    $::env(ECO_SRAM_HOLD_EXTRA) ps more than the clock's $clock_hold_uncertainty ps of hold uncertainty"
-if {abs($sram_hold_before - $sram_hold_after - $::env(ECO_SRAM_HOLD_EXTRA)) > 0.5} {
-    error "ECO: the SRAM clock pins' hold uncertainty moved their slack by\
-        [expr {$sram_hold_before - $sram_hold_after}] ps, not $::env(ECO_SRAM_HOLD_EXTRA) ps"
-}
-
+# HOLD
+# The resizer times every net that it has touched on placement estimates from then on, also where it undid
+# its change, and for a short net the estimate can be far slower than the extraction: on build f2 a scan
+# hop read +6.4 ps after the repair and -5.0 ps extracted, with no cell changed on its path (its net 11.3 fF
+# estimated against 6.8 fF extracted), and two more rounds of the repair saw the same estimate and did
+# nothing (run r22). So after the repair the extraction is read again for every net that it still
+# describes, and each endpoint still under the margin gets a delay cell of its own ahead of its pin, one a
+# round and three rounds at most. The ECO fails if hold is then still missed, or setup.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+
+proc extracted_hold_misses {margin} {
+    read_extracted $::env(RESULTS_DIR)/5_2_eco_before.spef
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    return $misses
+}
+
+set units [$block getDbUnitsPerMicron]
+set hold_rounds 3
+set hold_cells_added 0
+for {set round 1} {1} {incr round} {
+    set misses [extracted_hold_misses $::env(ECO_HOLD_MARGIN)]
+    puts "ECO hold round $round: [llength $misses] endpoints under the margin with the extraction read again"
+    if {[llength $misses] == 0 || $round > $hold_rounds} {
+        break
+    }
+    foreach miss $misses {
+        lassign $miss pin slack
+        if {[get_property $pin is_port]} {
+            error "ECO: hold at port [get_full_name $pin] misses the margin, $slack ps"
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold \
+            -net_name hold_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        incr hold_cells_added
+        puts [format "ECO hold round %d: delay cell ahead of %s at %.2f ps" $round [get_full_name $pin] $slack]
+    }
+}
+set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "ECO hold: %d delay cells added; worst hold %.2f ps, worst setup %.2f ps on the extraction" \
+    $hold_cells_added $worst_hold $worst_setup]
+if {$worst_hold < 0 || $worst_setup < 0} {
+    error [format "ECO: hold %.2f ps or setup %.2f ps missed after the hold rounds" $worst_hold $worst_setup]
+}
+report_eco_timing "after repair"
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and resized cells move.
@@ -281,8 +270,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when a cell on it is new, resized or moved, or when its pins changed: the SRAM clock
-# buffers take pins off leaf nets, and setup repair can remove buffers and join their nets.
+# A net is routed again when a cell on it is new, resized or moved, or when its pins changed: the hold cell
+# recovery joins the nets on either side of each cell that it removes.
 set changed_nets {}
 set new_cells 0
 set resized_cells 0
@@ -336,9 +325,55 @@ puts "ECO changes: $new_cells new cells, $resized_cells resized, $moved_cells mo
     their wires"
 
 # ROUTING
+foreach net [dict values $joined_nets] {
+    grt::add_net_to_route $net
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+# A route on kept wires can stop on a pin that it was not asked to route, with no access point (DRT-1231,
+# build f2 of run r21, in the second pass). The nets of the pin's cell then lose their wires and the route
+# runs again on the guides that they keep. A second incremental global route in this session stopped on a
+# corrupt edge usage (GRT-0228, run r21), so the retry does not route globally again. The DRT-1231 message
+# names the pin only in the log.
+# A route can also end with violations that its passes do not clear. A second route in this session repeats
+# the first's result (12 violations in three retries on build f3, run r22), since the router keeps its
+# state between calls, so those are left to eco_reroute.tcl, which routes them again in sessions of their own
+# once the filler cells are in.
+source [file join [file dirname $::eco_script] eco_route_procs.tcl]
+set drt_log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+            -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]} {
+        break
+    }
+    if {$attempt >= 2 || ![string match *DRT-1231* $message] || ![file exists $drt_log]} {
+        error "ECO route: $message"
+    }
+    set channel [open $drt_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+        error "ECO route: DRT-1231 without a pin in $drt_log"
+    }
+    set pin_name [lindex $pins end]
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    # The message prints the name as the database keeps it, brackets escaped.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "ECO route: no instance $inst_name for DRT-1231"
+    }
+    set names {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            lappend names [[$term getNet] getName]
+        }
+    }
+    destroy_wires $block $names "DRT-1231 on $pin_name"
+}
+lassign [route_violations $drc_report] violations names
+puts "ECO route: $violations violations after $attempt attempts, on [llength $names] nets"
 if {![design_is_routed]} {
     error "ECO left unrouted nets"
 }

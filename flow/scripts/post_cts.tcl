@@ -61,6 +61,40 @@ set ::clock_tree_built 1
 source $::env(WDE_FLOW_SDC)
 estimate_parasitics -placement
 
+set units [$block getDbUnitsPerMicron]
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a clock buffer of its own, fed from the input of the leaf buffer that it was hung on
+# above, so that the macro's pin and wire stay off the registers' leaf net. Both activation banks on one
+# leaf gave two registers a clock slew of 80 ps at TT against sign-off's 60 ps (run r10). They go in here,
+# ahead of the balance, so that the balance sees the leaves as they stay, and routing and the ECO's
+# extraction see their wires. Placed in the routed ECO (run r21), they were timed on estimates there (an
+# SRAM input lost 6 ps of hold, a launching leaf about 10 ps), and the balance had counted the SRAMs on
+# leaves that they then left.
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set feed [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {int($x - 3 * $units)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    puts "SRAM [$inst getName] clock on its own buffer, fed from [$feed getName]"
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
 # CLOCK BALANCE
 # The builder balances each clock gate's own tree against the free registers from its estimates, which left
 # the branches' arrivals 70 ps apart at SS. Every group of registers that starts more than a window below
@@ -113,26 +147,35 @@ proc clock_groups {} {
     return $groups
 }
 
-proc balance_clock {buffer_cell step window passes} {
+proc balance_clock {buffer_cell step routed_extra window passes} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
+    set chains {}
     for {set pass 0} {$pass < $passes} {incr pass} {
         set groups [clock_groups]
         set middles {}
         dict for {pin arrivals} $groups {
-            dict set middles $pin [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
+            set middle [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
+            # Each buffer already inserted ahead of the group adds its routed excess to the estimate.
+            set name [get_full_name $pin]
+            if {[dict exists $chains $name]} {
+                set middle [expr {$middle + $routed_extra * [dict get $chains $name]}]
+            }
+            dict set middles $pin $middle
         }
         set target [tcl::mathfunc::max {*}[dict values $middles]]
         set added 0
         dict for {pin middle} $middles {
-            set count [expr {int(ceil(($target - $window - $middle) / $step))}]
+            set count [expr {int(ceil(($target - $window - $middle) / ($step + $routed_extra)))}]
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set name [get_full_name $pin]
             for {set i 0} {$i < $count} {incr i} {
                 # The buffer and its net get different names, since a netlist cannot hold a cell and a
                 # net of one name.
                 insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
                     -buffer_name clock_balance_buffer -net_name clock_balance_net \
                     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+                dict incr chains $name
                 incr added
             }
         }
@@ -144,12 +187,23 @@ proc balance_clock {buffer_cell step window passes} {
     }
 }
 
-balance_clock BUFx12f_ASAP7_75t_L 16 30 2
+# Each balancing buffer drives one pin, the next buffer's or the group's root, so a small buffer serves:
+# BUFx3 has the delay of BUFx12f at such loads for a quarter of its internal power and input capacitance.
+# As BUFx12f, the 561 balancing buffers drew 3.2 mW of the clock tree's 8.3 mW at SS (run r21). The
+# estimates leave out the short nets between stacked buffers: routed, each BUFx3 added 7.3 ps more than
+# estimated (run r21, fit over 192 groups), so the balance counts that much more for each, and its window
+# is 20 ps.
+balance_clock BUFx3_ASAP7_75t_L 16 7.3 20 2
 detailed_placement
 estimate_parasitics -placement
 
 # CLOCK NET RULES
 assign_ndr -ndr clock_spacing -all_clocks
+foreach net [$block getNets] {
+    if {[string match sram_clock_* [$net getName]] && [$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_spacing -net [$net getName]
+    }
+}
 
 report_clock_skew -setup
 report_clock_skew -hold
