@@ -15,17 +15,14 @@ and repair scripts.
 gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
 table below, and `doc/release.rst` lists its views, checksums and known limits.
 
-**Release 1.1**, the area and power recovery of the same RTL, is not released and not signed off. The
-flow at this commit builds layout e4 of run r21, on which sign-off's timing and power checks (`signoff run
---only timing,power`) read setup +14.5 ps at SS, hold +0.31 ps at FF with no miss, and 62.4 mW; `make
-cell-split` counts 3,923 hold buffers and 9,612 um2 of standard cells, and `make clock-report` read 46.4 ps
-of skew at SS in func on e2, whose tree e4 shares. Power misses this release's goal of 61.0 mW: the clock
-balancing buffers draw 3.2 mW. Balancing with BUFx3 (build f1) gave 60.1 mW but 64.8 ps of skew and two
-hold misses of 4.9 ps, so it is not in the flow. A BUFx3 balance calibrated by the measured routed delay
-per buffer (build f2) read 36.4 ps of skew before its ECO, but that ECO stopped in the tools and f2 has no
-final layout (run r21). No full sign-off, clean `make signoff` or release run has
-judged a release 1.1 layout, so DRC, LVS, IR drop and the views of release 1.1 are not measured by sign-off.
-The items still open are in `signoff/pending`.
+**Release 1.1**, the area and power recovery of the same RTL, is not released yet. The flow at this commit
+built layout f5 of run r22 (a scratch build from run r21's routed database of build f2, whose earlier
+stages this commit's flow repeats), and `signoff run signoff/wde.toml --record` on f5 gave `SIGNOFF PASS
+wde: 29 passed` with an empty `signoff/pending`, every goal of this release met, and every project check
+passing (`make` check-floorplan, check-supply, xcheck, scan-shift, slvt-share, clock-report, path-classes,
+cell-split, power-split and views). The committed views and `runs/signoff.csv` come from f5. What remains
+for the release is the clean `make signoff` of the release commit itself and `signoff run --release` on
+it; until then release 1.0 is the signed-off release.
 
 What changed for release 1.1:
 
@@ -37,8 +34,11 @@ What changed for release 1.1:
 - Hold repair uses the HB delay cells and a 6 ps margin derived from the measured estimate error (run r16),
   and the routed ECO repairs setup to 15 ps (run r19).
 - The routed ECO extracts in a session of its own, routes again only the nets that it changed and keeps
-  every other wire, removes the tree's hold cells that extraction shows idle, and repairs SRAM inputs 6 ps
-  higher (run r21).
+  every other wire, and removes the tree's hold cells that extraction shows idle (run r21).
+- The clock balance uses BUFx3, calibrated by the measured routed delay per balancing buffer, and the
+  SRAMs' clock buffers go in with the tree (runs r21, r22): 60.2 mW against 62.4 mW with BUFx12f.
+- The ECO reads the extraction again after its hold repair and puts a delay cell ahead of each endpoint
+  still under the margin, and violations that its route leaves are routed again in new sessions (run r22).
 - The SDC views are plain SDC per mode and corner, and `scripts/check_views` fails on a view that sources or
   calls anything outside SDC.
 - `make cell-split` fails above 4,000 hold buffers, `make clock-report` above 50 ps of skew at SS in func,
@@ -59,25 +59,24 @@ Known limits, in both releases:
 ## Targets
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
-Release 1.1's come from build e4 of run r21 (the flow of this commit, built in a scratch worktree from run
-r20's routed database), as sign-off's timing and power checks and the project's reports measured them;
-the full sign-off has not judged that layout. Skew is e2's, whose tree e4 shares.
+Release 1.1's come from build f5 of run r22 (the flow of this commit), as `signoff run --record` and the
+project's checks measured them; the clean `make signoff` of the release commit has not run yet.
 
 | Target | Required | Release 1.0 (r15) | Release 1.1 build |
 |---|---|---|---|
 | 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) |
-| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +14.5 ps (e4) |
-| Hold, both modes, SS/TT/FF | met | +4.3 ps | +0.31 ps at FF (e4) |
-| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | not measured |
-| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 46.4 ps (e2) |
-| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 339.5 ps at SS, worst slew 155.6 ps (clock-report, e2); sign-off `clocks` not run |
-| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,580 (e4) |
-| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,923 (e4) |
-| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,612 um2 (e4, cell split, taps included) |
-| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 62.4 mW (e4, missed) |
+| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | +5.9 ps at FF (SS +8.2, TT +6.0) |
+| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | 19.2 ps of 50 ps (FF) |
+| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 36.6 ps (sign-off 34.9 ps) |
+| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 309.5 ps at SS, slew 41.9 ps |
+| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,643 (SRAM clock buffers included) |
+| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,807 |
+| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,350.8 um2 |
+| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 60.2 mW (estimate) |
 | Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 |
-| SLVT share | at most 28% of cells | 0.40% | not measured |
-| Static IR drop per rail | at most 2% | VDD 1.18% | not measured on e4 (d1b: VDD 1.28%, VSS 1.43%, flow) |
+| SLVT share | at most 28% of cells | 0.40% | 0.10% |
+| Static IR drop per rail | at most 2% | VDD 1.18% | VSS 1.04%, VDD 0.61% |
 | Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um |
 | Layers | signals M1-M7, supplies M8-M9 | met | met (flow) |
 | Routing, DRC, LVS | clean | clean | 0 router violations (e4); DRC and LVS not run |
