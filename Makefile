@@ -162,7 +162,9 @@ views: $(if $(filter $(FLOW_RESULTS),$(RESULTS)),final)
 	  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS)) > $(VIEWS_LOGS)/write.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/write.log; exit 1; }
 
-# Parasitics, plain SDC and timing model of each corner
+# Parasitics, plain SDC and timing model of each corner. The model's timing groups are put in a fixed
+# order (scripts/lib_order), since the writer orders the two clocks' arcs of rst_n differently from one
+# session to the next (run r23).
 # The project's SDC of each mode measures the clock arrivals that its port delays count from, and
 # views_sdc.tcl writes them into a plain SDC. A fresh session on the plain SDC must give the same port slacks.
 	for pair in slow:ss fast:ff; do \
@@ -195,6 +197,7 @@ views: $(if $(filter $(FLOW_RESULTS),$(RESULTS)),final)
 	    VIEWS_LIB=$(abspath $(VIEWS))/wde_$$view.lib VIEWS_INSERTION=$(abspath $(VIEWS))/insertion_$$view.txt \
 	    > $(VIEWS_LOGS)/model_$$view.log 2>&1 \
 	    || { grep -v STA-1212 $(VIEWS_LOGS)/model_$$view.log | tail -20; exit 1; }; \
+	  $(PYTHON) scripts/lib_order $(VIEWS)/wde_$$view.lib || exit 1; \
 	  grep "^worst slack\|^VIEWS INSERTION" $(VIEWS_LOGS)/model_$$view.log | sed "s/^/$$view /"; \
 	  for clock in clk pclk; do \
 	    grep -q "^$$clock [0-9.]*$$" $(VIEWS)/insertion_$$view.txt \
