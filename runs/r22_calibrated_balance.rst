@@ -81,7 +81,8 @@ route in a new session. ``eco_reroute.tcl`` was run alone on a copy of f5's layo
 named one violation on the 38-pin scan enable net ``net7233``: its child session took that net's wires
 off, routed it again (13 violations after the first pass, then 0) and wrote the layout. A first version
 of the script stopped there on a ``return`` outside a procedure, which the session counts as a failure;
-the script now ends its child branch without it.
+the script now ends its child branch without it, and the same test then passed: the child routed the net
+(13 violations after the first pass, then 0), and the parent found 0 violations before a second round.
 
 Build f5
 --------

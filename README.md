@@ -15,14 +15,16 @@ and repair scripts.
 gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
 table below, and `doc/release.rst` lists its views, checksums and known limits.
 
-**Release 1.1**, the area and power recovery of the same RTL, is not released yet. The flow at this commit
-built layout f5 of run r22 (a scratch build from run r21's routed database of build f2, whose earlier
-stages this commit's flow repeats), and `signoff run signoff/wde.toml --record` on f5 gave `SIGNOFF PASS
-wde: 29 passed` with an empty `signoff/pending`, every goal of this release met, and every project check
-passing (`make` check-floorplan, check-supply, xcheck, scan-shift, slvt-share, clock-report, path-classes,
-cell-split, power-split and views). The committed views and `runs/signoff.csv` come from f5. What remains
-for the release is the clean `make signoff` of the release commit itself and `signoff run --release` on
-it; until then release 1.0 is the signed-off release.
+**Release 1.1**, the area and power recovery of the same RTL, is not released yet; release 1.0 is the
+signed-off release. The flow at this commit built layout f5 of run r22, and `signoff run
+signoff/wde.toml --record` on f5 gave `SIGNOFF PASS wde: 29 passed` with an empty `signoff/pending`, every
+goal of this release met, and every project check passing. A clean `make signoff` of commit 2b49219 (run
+r23) repeated f5's layout exactly (same database checksums at placement, tree, route and final) with the
+same figures and every project check passing, but its `rebuilt` check failed: the timing model writer had
+put the two clocks' arcs of `rst_n` in the other order in the Liberty views. `make views` now writes every
+pin's timing groups in a fixed order (`scripts/lib_order`), and the committed Liberty views are f5's in
+that order, equal byte for byte to run r23's. What remains for the release is a clean `make signoff` of
+the release commit itself and `signoff run --release` on it.
 
 What changed for release 1.1:
 
@@ -60,7 +62,8 @@ Known limits, in both releases:
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
 Release 1.1's come from build f5 of run r22 (the flow of this commit), as `signoff run --record` and the
-project's checks measured them; the clean `make signoff` of the release commit has not run yet.
+project's checks measured them; run r23's clean build of commit 2b49219 gave the same layout and figures.
+The release run has not been made.
 
 | Target | Required | Release 1.0 (r15) | Release 1.1 build |
 |---|---|---|---|
