@@ -30,3 +30,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r21", "03a233c with ECO changes (scratch)", "routed ECO keeping wires; hold cell recovery; BUFx3 balance (f1, f2: ECO stopped)", "+14.5 (sign-off, e4)", "0", "+0.31 (sign-off, FF, e4)", "0", "0 (router)", "9,612", "r21_routed_eco.rst"
    "r22", "this record's commit (scratch, from r21's f2 route)", "ECO route and hold re-check; dev build f5, --record", "+15.7 (sign-off)", "0", "+5.86 (sign-off, FF)", "0", "0 (sign-off)", "9,351", "r22_calibrated_balance.rst"
    "r23", "2b49219", "make signoff, clean checkout (rebuilt failed: Liberty arc order)", "+15.7 (sign-off)", "0", "+5.86 (sign-off, FF)", "0", "0 (sign-off)", "9,351", "r23_clean_candidate.rst"
+   "r24", "1b9cca8", "release 1.1: make signoff, clean checkout; --release at 1b9cca8 (SIGNOFF PASS)", "+15.7 (sign-off)", "0", "+5.86 (sign-off, FF)", "0", "0 (sign-off)", "9,351", "r24_release_1_1.rst"

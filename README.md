@@ -11,22 +11,21 @@ and repair scripts.
 
 ## Status
 
-**Release 1.0** at commit fe74e79 remains the signed-off release: `signoff run signoff/wde.toml --release`
-gave SIGNOFF PASS on the build of run r15 with an empty `signoff/pending`. Its figures are in the targets
-table below, and `doc/release.rst` lists its views, checksums and known limits.
+**Release 1.1** at commit 1b9cca8 is the signed-off release: `make signoff NUM_CORES=14` from a clean
+checkout of that commit (run r24) gave `SIGNOFF PASS wde: 29 passed` with an empty `signoff/pending` and
+every project check passing, and `signoff run signoff/wde.toml --release` at that commit on that build gave
+`SIGNOFF PASS wde: 30 passed; not applicable: frozen, antenna, levels, faults`. It is the area and power
+recovery of release 1.0 on the same RTL, and meets every goal of its job: standard-cell area 9,350.8 um2 (at
+most 10,500), power 60.2 mW at SS on the workload (at most 61.0), die 29,994 um2 (at most 32,551), 3,807
+hold buffers (at most 4,000) and 36.6 ps of clock skew at SS in func (at most 50). Its figures are in the
+targets table below, and `doc/release.rst` lists its views, checksums and known limits. Run r24's layout is,
+stage by stage, the same database as build f5 of run r22, from which the committed views were written, and
+as run r23's clean build.
 
-**Release 1.1**, the area and power recovery of the same RTL, is not released yet; release 1.0 is the
-signed-off release. The flow at this commit built layout f5 of run r22, and `signoff run
-signoff/wde.toml --record` on f5 gave `SIGNOFF PASS wde: 29 passed` with an empty `signoff/pending`, every
-goal of this release met, and every project check passing. A clean `make signoff` of commit 2b49219 (run
-r23) repeated f5's layout exactly (same database checksums at placement, tree, route and final) with the
-same figures and every project check passing, but its `rebuilt` check failed: the timing model writer had
-put the two clocks' arcs of `rst_n` in the other order in the Liberty views. `make views` now writes every
-pin's timing groups in a fixed order (`scripts/lib_order`), and the committed Liberty views are f5's in
-that order, equal byte for byte to run r23's. What remains for the release is a clean `make signoff` of
-the release commit itself and `signoff run --release` on it.
+**Release 1.0** at commit fe74e79 stays buildable from its commit, and its entry in `doc/release.rst`
+stays.
 
-What changed for release 1.1:
+What changed in release 1.1:
 
 - Synthesis runs Yosys's own ABC pass and maps with the ABC delay script, except the three FP32 pair
   units, which keep release 1.0's mapping (run r17): 66,020 cells against 81,215.
@@ -60,12 +59,11 @@ Known limits, in both releases:
 
 ## Targets
 
-Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79).
-Release 1.1's come from build f5 of run r22 (the flow of this commit), as `signoff run --record` and the
-project's checks measured them; run r23's clean build of commit 2b49219 gave the same layout and figures.
-The release run has not been made.
+Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79),
+release 1.1's from run r24 (`make signoff` from a clean checkout of 1b9cca8, the release run at 1b9cca8).
+Sign-off's figures are its own; the rest come from the project's checks on the same build.
 
-| Target | Required | Release 1.0 (r15) | Release 1.1 build |
+| Target | Required | Release 1.0 (r15) | Release 1.1 (r24) |
 |---|---|---|---|
 | 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) |
 | Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS |
@@ -81,10 +79,10 @@ The release run has not been made.
 | SLVT share | at most 28% of cells | 0.40% | 0.10% |
 | Static IR drop per rail | at most 2% | VDD 1.18% | VSS 1.04%, VDD 0.61% |
 | Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um |
-| Layers | signals M1-M7, supplies M8-M9 | met | met (flow) |
-| Routing, DRC, LVS | clean | clean | 0 router violations (e4); DRC and LVS not run |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | RTL unchanged |
-| Placed cells | about 50,000 planned | 98,986 | 74,862 (e4, without fill and decap) |
+| Layers | signals M1-M7, supplies M8-M9 | met | met |
+| Routing, DRC, LVS | clean | clean | clean |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | 99.4% and 98.9% |
+| Placed cells | about 50,000 planned | 98,986 | 69,474 |
 
 ## Use
 
@@ -133,6 +131,6 @@ every result and can be a link to a cache folder.
 - `doc/interface.rst`: ports, registers and the outcome of each request that can meet another.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: the release, its views, checksums and known limits.
+- `doc/release.rst`: the releases, their views, checksums and known limits.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the figures of
   the recorded sign-off run.
