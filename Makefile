@@ -451,3 +451,26 @@ prove-unready:
 	  [ "$$result" = "$$expected" ] || status=1; \
 	done; \
 	exit $$status
+
+# RELEASE 1.2 ECO
+# The stall cause counters are a functional ECO on the routed release 1.1 database. The RTL and testbench
+# patches in eco/ are applied to a copy of the sources, the copy is synthesized by the release's own script
+# into a flow variant of its own, and eco/eco.tcl copies the changed logic into the routed database.
+ECO = $(BUILD)/eco
+ECO_SOURCES = $(ECO)/sources
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/eco
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)"
+
+.PHONY: eco-sources eco-synth eco
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	$(if $(wildcard eco/tb.patch),patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/tb.patch)
+	$(PYTHON) eco/design_json.py design.json $(ECO_SOURCES) > $(ECO_SOURCES)/design.json
+
+eco-synth: eco-sources
+	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth

@@ -50,18 +50,20 @@ Registers
 
 All registers are 32 bits wide and live in the pclk domain. Reserved bits read 0.
 
-=======  ===========  ======  ==========  ======================================================
-Offset   Name         Access  Reset       Fields
-=======  ===========  ======  ==========  ======================================================
-0x000    ID           RO      0x57444506  [7:0] LANES, [31:8] 0x574445
-0x004    CTRL         RW      0x0         [0] enable
-0x008    WIDTH        RW      0x4         [3:0] weight width in bits: 2, 3, 4 or 8
-0x00C    LENGTH       RW      0x1000      [12:0] elements per vector: 32 to 4,096, a multiple of 32
-0x010    PASSES       RW      0x1         [7:0] passes per vector: 1 to 255
-0x014    STATUS       RO      0x8         [0] running, [1] stopped, [2] core_reset, [3] stale
-0x018    PASS_COUNT   RO      0x0         results transferred on the res port, modulo 2^32
-0x01C    STALL_COUNT  RO      0x0         clk cycles with the stall register set, modulo 2^32
-=======  ===========  ======  ==========  ======================================================
+=======  =================  ======  ==========  ===========================================================
+Offset   Name               Access  Reset       Fields
+=======  =================  ======  ==========  ===========================================================
+0x000    ID                 RO      0x57444506  [7:0] LANES, [31:8] 0x574445
+0x004    CTRL               RW      0x0         [0] enable
+0x008    WIDTH              RW      0x4         [3:0] weight width in bits: 2, 3, 4 or 8
+0x00C    LENGTH             RW      0x1000      [12:0] elements per vector: 32 to 4,096, a multiple of 32
+0x010    PASSES             RW      0x1         [7:0] passes per vector: 1 to 255
+0x014    STATUS             RO      0x8         [0] running, [1] stopped, [2] core_reset, [3] stale
+0x018    PASS_COUNT         RO      0x0         results transferred on the res port, modulo 2^32
+0x01C    STALL_COUNT        RO      0x0         clk cycles with the stall register set, modulo 2^32
+0x020    INPUT_WAIT_COUNT   RO      0x0         release 1.2: shadow of the stall cycles with an input cause
+0x024    RESULT_WAIT_COUNT  RO      0x0         release 1.2: shadow of the stall cycles with a result cause
+=======  =================  ======  ==========  ===========================================================
 
 The APB slave has no wait states. prdata and pslverr are registered at the edge that ends the setup phase and
 are valid throughout the access phase. A write takes effect at the edge that ends the access phase, but
@@ -70,14 +72,18 @@ normally with pslverr high and changes nothing. A refused read returns 0.
 
 Accesses are refused as follows:
 
-* any access to an offset of 0x020 or above;
-* a write to ID, STATUS, PASS_COUNT or STALL_COUNT;
+* any access to an offset of 0x028 or above (0x020 or above in release 1.1);
+* a write to ID, STATUS, PASS_COUNT, STALL_COUNT, INPUT_WAIT_COUNT or RESULT_WAIT_COUNT;
 * a write to CTRL with any bit other than bit 0 set;
 * a write to WIDTH, LENGTH or PASSES with an illegal value (WIDTH not 2, 3, 4 or 8; LENGTH not a multiple of
   32 or outside 32 to 4,096; PASSES 0 or above 255);
 * a write to WIDTH, LENGTH or PASSES unless CTRL.enable is 0, STATUS.stale is 0, STATUS.running is 0,
   STATUS.stopped is 1 and STATUS.core_reset is 0;
 * a read of PASS_COUNT or STALL_COUNT while STATUS.core_reset is 1.
+
+Reads of INPUT_WAIT_COUNT and RESULT_WAIT_COUNT are never refused, core reset included. Release 1.1 refuses
+every access at 0x020, so a read there that completes without pslverr, at any time, identifies release 1.2.
+ID is the same in both releases.
 
 Status copy
 ~~~~~~~~~~~
@@ -93,6 +99,46 @@ read 0 and the counters keep their last values. After a CTRL write, ``stale`` st
 cycles, so a configuration write in the next two cycles is always refused. A host changes the configuration
 by writing CTRL to 0, polling STATUS until it reads stopped (0x2), and then writing WIDTH, LENGTH and PASSES
 before it writes CTRL to 1.
+
+Stall causes (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STALL_COUNT counts the clk cycles in which the core's stall register is 1. Release 1.2 also counts why.
+The stall register is loaded each cycle from two terms, and a cause register beside it is loaded from each
+term at the same edge:
+
+* the input term: a lane's refill buffer will be short of the next take because its ring has not delivered
+  (weight starvation), or the activation window of the next take is not loaded;
+* the result term: the result FIFO could not take a pass result that can still arrive before the hold acts
+  (result back-pressure, res_ready low).
+
+In every clk cycle in which the stall register is 1, STALL_COUNT steps by one, the input cause count steps
+by one if the input term was among the conditions that set it, and the result cause count steps by one if
+the result term was. A cycle with both causes steps both, so the two cause counts may add up to more than
+STALL_COUNT, and STALL_COUNT minus their sum counts nothing. A cause count never steps in a cycle in which
+STALL_COUNT does not. All three counts are cleared by rst_n and wrap modulo 2^32. They travel to the pclk
+domain in the same status copy as STALL_COUNT.
+
+A host reads one consistent set through shadows. An accepted read of STALL_COUNT returns the STALL_COUNT of
+the current copy and, at the same pclk edge, loads the shadows of both cause counts from that same copy.
+Reads at 0x020 and 0x024 return the shadows, and never load anything. A snapshot is therefore a read of
+STALL_COUNT followed by reads of INPUT_WAIT_COUNT and RESULT_WAIT_COUNT with no other STALL_COUNT read in
+between. PASS_COUNT and STALL_COUNT read the copy exactly as in release 1.1.
+
+Between two snapshots taken less than 2^32 clk cycles apart, with no rst_n in between, the differences
+modulo 2^32 obey these rules, where S, I and R are the differences of STALL_COUNT, INPUT_WAIT_COUNT and
+RESULT_WAIT_COUNT:
+
+* I ≤ S and R ≤ S;
+* S ≤ I + R.
+
+The rules hold on differences only: after a wrap of one counter and not another, the values themselves can
+be in any order.
+
+The shadows are reset by presetn alone, and a core reset leaves them as they are. After rst_n the counts
+restart from 0 in the core, but the shadows keep their last values until the next accepted STALL_COUNT read,
+which is refused until the core has left reset. After presetn, the shadows and the copy read 0 until the next
+STALL_COUNT read loads them.
 
 Job and streams
 ---------------
@@ -148,9 +194,12 @@ CTRL write while running                    Accepted. Clearing enable starts a s
 CTRL write 1, 0, 1 in quick succession      Each is accepted. The core acts on the levels that its
                                             synchronizer sees; a stop once begun completes, and a job starts
                                             again from stopped if the enable is then 1.
-APB access while the core is in reset       Completes without wait states. Configuration writes and counter
-                                            reads are refused; CTRL, ID, WIDTH, LENGTH, PASSES and STATUS
-                                            reads and CTRL writes work as usual.
+APB access while the core is in reset       Completes without wait states. Configuration writes and reads of
+                                            PASS_COUNT and STALL_COUNT are refused; CTRL, ID, WIDTH,
+                                            LENGTH, PASSES and STATUS reads, reads of the two cause
+                                            shadows (release 1.2) and CTRL writes work as usual.
+STALL_COUNT read while a copy lands         The read returns the copy held at the edge that ends its setup
+                                            phase, and the shadows are loaded from that same copy.
 wt fill during a stall                      Accepted as ring space allows. The stall holds only the compute
                                             side, never the ports' ingress.
 act fill during a stall                     Accepted into the filling bank as usual.
@@ -172,14 +221,15 @@ domains. Both clocks must run while either reset is low.
 Reset        Minimum low time          Effect
 ===========  ========================  ===============================================================
 rst_n        4 pclk periods (40 ns)    Clears the core: rings, banks, pipeline, result FIFO, job,
-                                       counters. act_ready, wt_ready and res_valid are low from the
+                                       counters (the cause counts too, but not their shadows). act_ready, wt_ready and res_valid are low from the
                                        third clk edge after rst_n falls until the core has left reset
                                        and started a job. The APB side sees core_reset and refuses
                                        configuration writes and counter reads.
-presetn      4 pclk periods (40 ns)    Sets every register to its reset value, so CTRL.enable falls and
-                                       a running job stops as in Stopping above. The core keeps the
-                                       configuration of its job. STATUS is stale until a fresh copy
-                                       returns. apb_pready is 0 while the register file is in reset.
+presetn      4 pclk periods (40 ns)    Sets every register, the status copy and the cause shadows to
+                                       their reset values, so CTRL.enable falls and a running job stops
+                                       as in Stopping above. The core keeps the configuration of its
+                                       job. STATUS is stale until a fresh copy returns. apb_pready is 0
+                                       while the register file is in reset.
 ===========  ========================  ===============================================================
 
 After rst_n rises the core is out of reset within three clk cycles. If CTRL.enable is 1 then, it starts a

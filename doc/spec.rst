@@ -118,7 +118,8 @@ Scale and accumulate        per lane    exact integer to FP32, BF16 multiply, ac
 Result FIFO                 one         four entries of 32·LANES bits, output register at the east pins
 (``wde_result_fifo``)
 Pass control                one         enable, job configuration copy, vector and pass counts, bank
-(``wde_pass_ctrl``)                     switch, stop, the stall register, counters
+(``wde_pass_ctrl``)                     switch, stop, the stall register, counters, and in release 1.2
+                                        the stall register's copy, two cause registers and their counts
 APB registers               one (pclk)  register file, status copy and its handshake, synchronizers
 (``wde_apb_regs``)
 ==========================  ==========  ==============================================================
@@ -203,6 +204,27 @@ with SBY that it stays low at ``L`` = 32 and 64, and a bounded check to depth 30
 The proof leaves ingress, the rings and the result FIFO free, and the same proof with a prefetch of two
 slots fails. No testbench run raises ``act_unready``, so its logic is not exercised in simulation.
 
+Stall causes (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 counts the cause of each stall cycle for the host (see the interface document). The stall
+register's D input is the OR of the input term (``take_short``, the ring and window conditions picked by
+``stall_q``) and the result term (``fifo_full``). Both terms select on ``stall_q`` and are already timed
+against it, and ``stall_q`` drives every pipeline enable with the least slack of any class at SS. So the cause
+logic does not tap ``stall_q``. A copy of it, ``stall_copy_q``, is loaded from the same OR beside it and
+kept from merging by a keep attribute, and the two terms are built again on the copy. The copy's load falls
+on the D side of ``stall_q``, and the ``stall_q`` net gains no pin.
+
+Two cause registers are loaded from the rebuilt terms at the edge that loads ``stall_q``, so a cause
+register at 1 implies ``stall_q`` at 1 in the same cycle. Each cause count steps with its register, at the
+same edge as STALL_COUNT. Assertions in the RTL check that the copy equals ``stall_q`` and that a cause
+register never stands at 1 without it. The status word grows from 66 to 130 bits, with the two counts at the
+top, and crosses through the same handshake. The APB side keeps a copy of both counts with the others and a
+shadow of each, loaded by an accepted STALL_COUNT read.
+
+The change adds three flops beside ``stall_q``, 64 counter flops and 64 held-word flops on clk, and 64 copy
+and 64 shadow flops on pclk.
+
 Pass start
 ~~~~~~~~~~
 
@@ -246,7 +268,7 @@ job from stopped; these registers then hold still, because writes to them are re
 synchronized enable.
 
 A free-running toggle handshake returns the enable level that the core has seen, its stopped flag and the
-two counters. The APB copy is stale after presetn, during a core reset and after every CTRL write, until a
+two counters (four in release 1.2). The APB copy is stale after presetn, during a core reset and after every CTRL write, until a
 copy that the core sampled after that event returns. This closes two windows: a configuration write just
 after an enable (the old copy still reads stopped) and a quick enable pulse while the core is busy.
 
