@@ -459,7 +459,7 @@ prove-unready:
 ECO = $(BUILD)/eco
 ECO_SOURCES = $(ECO)/sources
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/eco
-ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)"
 
 .PHONY: eco-sources eco-synth eco

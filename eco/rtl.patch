@@ -1,4 +1,4 @@
-diff -ru a/rtl/wde.sv b/rtl/wde.sv
+diff -ruN a/rtl/wde.sv b/rtl/wde.sv
 --- a/rtl/wde.sv
 +++ b/rtl/wde.sv
 @@ -58,11 +58,13 @@
@@ -38,7 +38,7 @@ diff -ru a/rtl/wde.sv b/rtl/wde.sv
    );
  
    // SEQUENCER
-diff -ru a/rtl/wde_apb_regs.sv b/rtl/wde_apb_regs.sv
+diff -ruN a/rtl/wde_apb_regs.sv b/rtl/wde_apb_regs.sv
 --- a/rtl/wde_apb_regs.sv
 +++ b/rtl/wde_apb_regs.sv
 @@ -19,7 +19,7 @@
@@ -128,7 +128,7 @@ diff -ru a/rtl/wde_apb_regs.sv b/rtl/wde_apb_regs.sv
 +  end
 +
  endmodule
-diff -ru a/rtl/wde_pass_ctrl.sv b/rtl/wde_pass_ctrl.sv
+diff -ruN a/rtl/wde_pass_ctrl.sv b/rtl/wde_pass_ctrl.sv
 --- a/rtl/wde_pass_ctrl.sv
 +++ b/rtl/wde_pass_ctrl.sv
 @@ -46,7 +46,9 @@
@@ -142,16 +142,15 @@ diff -ru a/rtl/wde_pass_ctrl.sv b/rtl/wde_pass_ctrl.sv
  );
  
    typedef enum logic [1:0] {
-@@ -296,30 +298,70 @@
+@@ -296,30 +298,74 @@
      end
    end
  
 +  // STALL CAUSES
 +
 +  // The cause terms are built again on a copy of the stall register, so that the stall_q net, which
-+  // enables the whole pipeline, gains no load. The keep attribute stops synthesis from merging the copy
-+  // with stall_q.
-+  (* keep *) logic stall_copy_q;
++  // enables the whole pipeline, gains no load.
++  logic stall_copy_q;
 +  logic fifo_write_copy;
 +  logic [3:0] in_flight_copy;
 +  logic result_term;
@@ -164,13 +163,18 @@ diff -ru a/rtl/wde_pass_ctrl.sv b/rtl/wde_pass_ctrl.sv
 +  assign result_term = (({1'b0, fifo_count} + {3'd0, fifo_write_copy}) >= 4'd4) && (in_flight_copy != 4'd0);
 +  assign input_term = stall_copy_q ? ((|ring_empty_held) || act_unready_held) : ((|ring_empty) || act_unready);
 +
++  wde_stall_copy u_stall_copy (
++    .clk          (clk),
++    .rst          (rst),
++    .stall_next   (stall_any),
++    .stall_copy_q (stall_copy_q)
++  );
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      stall_copy_q <= 1'b0;
 +      input_cause_q <= 1'b0;
 +      result_cause_q <= 1'b0;
 +    end else begin
-+      stall_copy_q <= stall_any;
 +      input_cause_q <= input_term;
 +      result_cause_q <= result_term;
 +    end
@@ -213,7 +217,28 @@ diff -ru a/rtl/wde_pass_ctrl.sv b/rtl/wde_pass_ctrl.sv
    assert property (@(posedge clk) disable iff (rst) (fifo_write |-> (fifo_count != 3'd4)));
  
  endmodule
-diff -ru a/rtl/wde_status_link.sv b/rtl/wde_status_link.sv
+diff -ruN a/rtl/wde_stall_copy.sv b/rtl/wde_stall_copy.sv
+--- a/rtl/wde_stall_copy.sv
++++ b/rtl/wde_stall_copy.sv
+@@ -0,0 +1,17 @@
++// Copy of the stall register, kept in a level of its own so that synthesis cannot merge it with stall_q.
++module wde_stall_copy (
++  input  logic clk,
++  input  logic rst,
++  input  logic stall_next,
++  output logic stall_copy_q
++);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      stall_copy_q <= 1'b0;
++    end else begin
++      stall_copy_q <= stall_next;
++    end
++  end
++
++endmodule
+diff -ruN a/rtl/wde_status_link.sv b/rtl/wde_status_link.sv
 --- a/rtl/wde_status_link.sv
 +++ b/rtl/wde_status_link.sv
 @@ -4,11 +4,13 @@
