@@ -474,3 +474,31 @@ eco-sources:
 
 eco-synth: eco-sources
 	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
+
+# Wrap of the stall cause counts from a start near 2^32. Its bench forces the core's counters, which the
+# sign-off bench may not reach, so it runs apart from the sign-off runs. The arguments are the source folder
+# and the work folder, and a run passes only on a last line of WRAP PASS.
+eco_wrap_run = rm -rf $(2) && mkdir -p $(2) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(NUM_CORES) --top-module wde_wrap_tb \
+    -Mdir $(2)/obj -o wrap $(SIM_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(1)/model/wde_model.sv \
+    $(1)/tb/wde_wrap_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
+  timeout 300 $(2)/obj/wrap > $(2)/run.log 2>&1; \
+  grep "^ERROR\|^WRAP" $(2)/run.log; \
+  [ "$$(grep -v '^- ' $(2)/run.log | tail -n 1)" = "WRAP PASS" ] && ! grep -q "^%Error\|WRAP FAIL" $(2)/run.log
+
+.PHONY: eco-wrap test-eco-wrap
+
+eco-wrap: eco-sources
+	$(call eco_wrap_run,$(ECO_SOURCES),$(ECO)/wrap)
+
+# The wrap check must fail on a result count that saturates.
+test-eco-wrap: eco-sources
+	mkdir -p $(BUILD)/tests
+	rm -rf $(ECO)/saturating/sources
+	mkdir -p $(ECO)/saturating
+	cp -r $(ECO_SOURCES) $(ECO)/saturating/sources
+	patch -s -d $(ECO)/saturating/sources -p1 < tests/cases/eco_wrap_saturating_count.patch
+	if ( $(call eco_wrap_run,$(ECO)/saturating/sources,$(ECO)/saturating/wrap) ) > $(BUILD)/tests/wrap_saturating.log 2>&1; \
+	  then echo "the wrap check passed a saturating result count"; exit 1; fi
+	grep -q "^ERROR .*RESULT_WAIT_COUNT did not wrap" $(BUILD)/tests/wrap_saturating.log
+	grep "^ERROR\|^WRAP" $(BUILD)/tests/wrap_saturating.log
