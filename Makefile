@@ -55,7 +55,7 @@ final: route
 # Skew, insertion and slew of both clocks on the final layout, one session for each mode and corner.
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
-CLOCK_WORK = $(abspath $(BUILD))/clock_report
+CLOCK_WORK ?= $(abspath $(BUILD))/clock_report
 CLOCK_SKEW_LIMIT ?= 50
 
 clock-report: final
@@ -83,8 +83,9 @@ clock-report: final
 # Worst setup path of each path class at the slow corner in func, and the worst hold at the fast corner in
 # func and shift, on the parasitics that sign-off extracted, so the target runs after the command.
 PATHS_DB ?= $(RESULTS)/6_final.odb
-PATHS_SPEF_SLOW ?= $(BUILD)/signoff/wde/parasitics/SS.spef
-PATHS_SPEF_FAST ?= $(BUILD)/signoff/wde/parasitics/FF.spef
+SIGNOFF_CONFIG ?= wde
+PATHS_SPEF_SLOW ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/parasitics/SS.spef
+PATHS_SPEF_FAST ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/parasitics/FF.spef
 PATHS_WORK ?= $(abspath $(BUILD))/path_classes
 REPORT_THREADS ?= 4
 
@@ -117,9 +118,9 @@ cell-split: final
 # Power of each group of cells at the slow corner on the workload, with sign-off's activity, parasitics and
 # port loads, so the target runs after the command.
 POWER_DB ?= $(RESULTS)/6_final.odb
-POWER_SPEF ?= $(BUILD)/signoff/wde/parasitics/SS.spef
-POWER_ACTIVITY ?= $(BUILD)/signoff/wde/activity/activity.tcl
-POWER_LOADS ?= $(BUILD)/signoff/wde/power/ports.sdc
+POWER_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/parasitics/SS.spef
+POWER_ACTIVITY ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/activity/activity.tcl
+POWER_LOADS ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/power/ports.sdc
 POWER_LIMITS ?= signoff/wde.limits.toml
 POWER_WORK ?= $(abspath $(BUILD))/power_split
 
@@ -139,7 +140,8 @@ power-split: final
 # (make views RESULTS=FOLDER), which the flow then leaves alone. Each step is an openroad session of its own.
 # Extraction gets one because it rewrites the wires of the database that it reads, and each Liberty view one
 # because with both corners loaded the fast view takes the slow clock-to-output.
-VIEWS = $(BUILD)/views
+VIEWS ?= $(BUILD)/views
+VIEWS_COMMITTED_DIR ?= views
 VIEWS_DB = $(RESULTS)/6_final.odb
 VIEWS_GDS = $(RESULTS)/6_final.gds
 VIEWS_LOGS = $(VIEWS)/logs
@@ -215,9 +217,9 @@ update-views:
 	for file in $(VIEWS_COMMITTED) insertion_ss.txt insertion_ff.txt; do \
 	  test -f $(VIEWS)/$$file || { echo "no $(VIEWS)/$$file"; exit 1; }; \
 	done
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
-	scripts/pin_table views/wde.lef --write doc/integration.rst
+	mkdir -p $(VIEWS_COMMITTED_DIR)
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMITTED_DIR)/
+	scripts/pin_table $(VIEWS_COMMITTED_DIR)/wde.lef --write doc/integration.rst
 
 # Each item of the views check must fail on its deliberate fault.
 VIEWS_FAULTS = pin_side:lef_pins pin_side:interface_ports port_table_width:interface_ports \
@@ -256,13 +258,29 @@ PROJECT_CHECKS = check-floorplan:PASS.utilization check-supply:PASS.supply_pins 
                  scan-shift:SCAN.SHIFT.PASS slvt-share:SLVT.SHARE.PASS clock-report:CLOCK.REPORT.PASS \
                  path-classes:PATH.CLASSES.PASS cell-split:CELL.SPLIT.PASS power-split:POWER.SPLIT.PASS
 
-# The views are built first, because the command compares the committed ones with them.
-signoff: final
+# Release 1.1 and the release 1.2 ECO on top of it are each judged by their own configuration, with every
+# project check on their own layout. The views are built first, because the command compares the committed
+# ones with them.
+ECO_CHECK_VARS = SIGNOFF_CONFIG=wde_eco RESULTS=$(ECO_RESULTS) VIEWS=$(ECO)/views VIEWS_COMMITTED_DIR=eco/views \
+                 CHECK_LOGS=$(ECO)/checks CHECK_PLACED=$(ECO_RESULTS)/6_final.odb SPLIT_SYNTH=$(ECO_RESULTS)/1_synth.odb \
+                 XCHECK_WORK=$(ECO)/xcheck XCHECK_DESIGN=$(ECO_SOURCES)/design.json SCAN_WORK=$(ECO)/scan_shift \
+                 CLOCK_WORK=$(abspath $(ECO))/clock_report PATHS_WORK=$(abspath $(ECO))/path_classes \
+                 POWER_WORK=$(abspath $(ECO))/power_split
+
+.PHONY: signoff-config
+
+signoff: final eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-config || status=1; \
+	$(MAKE) --no-print-directory signoff-config $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+
+signoff-config:
 	mkdir -p $(CHECK_LOGS)
 	status=0; views=PASS; \
 	$(MAKE) --no-print-directory views > $(CHECK_LOGS)/views.log 2>&1 && grep -q "^VIEWS PASS" $(CHECK_LOGS)/views.log \
 	  || views=FAIL; \
-	signoff run signoff/wde.toml -j $(NUM_CORES) --record || status=1; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(NUM_CORES) --record || status=1; \
 	for entry in $(PROJECT_CHECKS); do \
 	  check=$${entry%%:*}; figure=$${entry#*:}; log=$(CHECK_LOGS)/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1 && grep -q "^$$figure" $$log; then \
@@ -283,12 +301,14 @@ signoff: final
 	exit $$status
 
 # PLACED DESIGN CHECKS
+CHECK_PLACED ?= $(RESULTS)/3_place.odb
+
 check-floorplan: place
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SYNTH=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(CHECK_PLACED) CHECK_SYNTH=$(RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-supply: place
-	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check_supply.tcl
+	CHECK_ODB=$(CHECK_PLACED) openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
 # Each check must fail on its deliberate fault.
 test-placed-checks: place
@@ -315,9 +335,17 @@ picture:
 
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through placement, the placed design's own checks and the early sign-off.
+# The function checks of the release 1.2 configuration run on the patched copy beside the placement.
 ci:
 	signoff run signoff/wde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) place
+	$(MAKE) eco-sources
+	signoff run signoff/wde_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function \
+	  > $(BUILD)/eco_function.log 2>&1 & checks=$$!; \
+	$(MAKE) place; placed=$$?; \
+	wait $$checks; functions=$$?; \
+	cat $(BUILD)/eco_function.log; \
+	[ $$placed -eq 0 ] && [ $$functions -eq 0 ]
+	$(MAKE) eco-wrap test-eco-wrap
 	$(MAKE) check-floorplan check-supply test-placed-checks
 	signoff run signoff/wde.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
@@ -355,7 +383,9 @@ clean:
 
 # PROJECT CHECKS
 # Each runs on whatever database or netlist it is given, and fails when its input is missing.
-XCHECK_WORK = $(BUILD)/xcheck
+XCHECK_WORK ?= $(BUILD)/xcheck
+XCHECK_DESIGN ?= design.json
+SCAN_WORK ?= $(BUILD)/scan_shift
 SCAN_DB ?= $(RESULTS)/6_final.odb
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
 SLVT_DB ?= $(RESULTS)/6_final.odb
@@ -365,10 +395,10 @@ SLVT_LIMIT ?= 28
         power-split test-report-scripts
 
 xcheck:
-	scripts/xcheck $(XCHECK_WORK)
+	XCHECK_DESIGN=$(XCHECK_DESIGN) scripts/xcheck $(XCHECK_WORK)
 
 scan-shift:
-	scripts/scan_shift $(SCAN_DB) $(BUILD)/scan_shift --chains $(SCAN_CHAINS) --jobs $(NUM_CORES)
+	scripts/scan_shift $(SCAN_DB) $(SCAN_WORK) --chains $(SCAN_CHAINS) --jobs $(NUM_CORES)
 
 slvt-share:
 	scripts/slvt_share $(SLVT_DB) $(SLVT_LIMIT)
@@ -462,15 +492,19 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/eco
 ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)"
 
-.PHONY: eco-sources eco-synth eco
+.PHONY: eco-sources eco-synth eco eco-stall
 
+# The copy is written in a scratch folder and synchronized by content, so that an unchanged source keeps its
+# date and the flow does not synthesize it again.
 eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)/
-	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/rtl.patch
-	$(if $(wildcard eco/tb.patch),patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/tb.patch)
-	$(PYTHON) eco/design_json.py design.json $(ECO_SOURCES) > $(ECO_SOURCES)/design.json
+	rm -rf $(ECO)/patching
+	mkdir -p $(ECO)/patching $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO)/patching/
+	patch -d $(ECO)/patching -p1 --no-backup-if-mismatch < eco/rtl.patch
+	$(if $(wildcard eco/tb.patch),patch -d $(ECO)/patching -p1 --no-backup-if-mismatch < eco/tb.patch)
+	$(PYTHON) eco/design_json.py design.json $(ECO_SOURCES) $(ECO)/patching > $(ECO)/patching/design.json
+	rsync -rc --delete $(ECO)/patching/ $(ECO_SOURCES)/
+	rm -rf $(ECO)/patching
 
 eco-synth: eco-sources
 	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
@@ -480,7 +514,7 @@ eco-synth: eco-sources
 # and the work folder, and a run passes only on a last line of WRAP PASS.
 eco_wrap_run = rm -rf $(2) && mkdir -p $(2) && \
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(NUM_CORES) --top-module wde_wrap_tb \
-    -Mdir $(2)/obj -o wrap $(SIM_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(1)/model/wde_model.sv \
+    -Mdir $(2)/obj -o wrap $(SIM_MODELS) $(1)/rtl/*.sv $(1)/model/wde_model.sv \
     $(1)/tb/wde_wrap_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
   timeout 300 $(2)/obj/wrap > $(2)/run.log 2>&1; \
   grep "^ERROR\|^WRAP" $(2)/run.log; \
@@ -502,3 +536,36 @@ test-eco-wrap: eco-sources
 	  then echo "the wrap check passed a saturating result count"; exit 1; fi
 	grep -q "^ERROR .*RESULT_WAIT_COUNT did not wrap" $(BUILD)/tests/wrap_saturating.log
 	grep "^ERROR\|^WRAP" $(BUILD)/tests/wrap_saturating.log
+
+# The ECO writes the routed and filled database of the variant. Violations that its route leaves are routed
+# again in sessions of their own by the release's reroute step, and the flow's final report and GDS merge
+# then run on the variant as they run on the release.
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/eco
+ECO_THREADS ?= $(NUM_CORES)
+ECO_PADDING ?= 1
+
+eco: eco-synth final
+	mkdir -p $(ECO_LOGS)
+	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc; do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; done
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
+	  ECO_START_DIR=$(abspath $(FLOW_RESULTS)) ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.odb \
+	  ECO_OUT_DB=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb ECO_LOG=$(abspath $(ECO_LOGS))/5_3_eco.log \
+	  ECO_PADDING=$(ECO_PADDING)
+	grep -q "^ECO route: " $(ECO_LOGS)/5_3_eco.log && test -f $(ECO_RESULTS)/5_3_fillcell.odb
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_3_eco_reroute
+	cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-gds
+	$(MAKE) --no-print-directory eco-stall
+
+# Load and setup slack of stall_q before and after the ECO, each on its layout's own extraction at SS.
+eco-stall:
+	mkdir -p $(ECO)
+	for pair in before:$(FLOW_RESULTS) after:$(ECO_RESULTS); do \
+	  label=$${pair%%:*}; folder=$${pair#*:}; \
+	  $(ECO_ORFS) run RUN_SCRIPT=eco/stall_report.tcl RUN_LOG_NAME_STEM=stall_$$label STALL_LABEL=$$label \
+	    STALL_DB=$(abspath $$folder)/6_final.odb STALL_SDC=$(abspath $$folder)/6_final.sdc \
+	    STALL_SPEF=$(abspath $$folder)/6_final.spef > $(ECO)/stall_$$label.log 2>&1 \
+	    || { tail -5 $(ECO)/stall_$$label.log; exit 1; }; \
+	  grep "^STALL $$label: " $(ECO)/stall_$$label.log || exit 1; \
+	done

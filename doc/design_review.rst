@@ -4,8 +4,9 @@ Weight dot engine: design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the timing budgets. Each row below is a case that failed on an earlier
 form of the plan, with the fix that the specification now carries and the test or run that covers it.
-Findings D1 and D2 come from a second reading of the plan, and F1 to F3 from the review of release 1.1's
-smaller outline.
+Findings D1 and D2 come from a second reading of the plan, F1 to F3 from the review of release 1.1's
+smaller outline, E1 to E5 from the review of the release 1.2 plan (stall cause counters as an ECO), and E6 to
+E10 from a reading of its specification by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,107 @@ smaller outline.
      - The section now places the compute array east of the activation buffer. This was already so in
        release 1.0.
      - layout picture of run r19
+   * - E1
+     - The status copy refreshes about every three pclk cycles and each register read is its own access. A
+       host reads STALL_COUNT 1,000 from one copy, the next copy lands, and its read of a cause count returns
+       1,020, more than the stall count that it has just read.
+     - medium
+     - An accepted STALL_COUNT read loads pclk-side shadows of both cause counts from the same copy, and
+       0x020 and 0x024 return the shadows.
+     - bench runs ``backpressure``, ``resets`` and ``apb``: snapshots under continuing stalls with the
+       difference rules checked on every one, and shadows that must not move between STALL_COUNT reads
+   * - E2
+     - rst_n low, presetn high, a read at 0x020. Refused while core_reset is 1, it gets exactly release
+       1.1's answer, so a driver that probes 0x020 takes the slice for release 1.1.
+     - medium
+     - The shadows are readable at any time and reset with presetn alone. Only release 1.1 refuses 0x020.
+     - bench runs ``resets`` and ``apb``: reads at 0x020 and 0x024 during rst_n, in the first pclk cycle
+       after it, during presetn (with wait states) and in the first cycle after it; the patched bench fails
+       on release 1.1's RTL at the first such read
+   * - E3
+     - The input term is a multiplexer selected by ``stall_q``, and ``fifo_full`` contains
+       ``result_valid & !stall_q``. Copied into the routed database, these cones put new pins on the
+       ``stall_q`` net, which drives every pipeline enable with 28 ps of slack at SS.
+     - medium
+     - A copy of ``stall_q`` in a module of its own, loaded from the stall register's D net, selects both
+       cause cones. Yosys merged a copy that had only a keep attribute with ``stall_q``, so the module
+       boundary keeps them apart.
+     - ``stall_q`` load and slack before and after the ECO, and the path-class table of the ECO build
+       against release 1.1's
+   * - E4
+     - The pclk chain has 136 stages and the clk chains 531 or 532, so the shortest chain overall would take
+       every new flop, the clk flops among them, with no lockup latch and their clk to pclk hops false in
+       shift mode.
+     - medium
+     - Each new flop goes on the shortest chain of its own clock, by its clock signature in the database,
+       and the chain table is traced again from the scan inputs.
+     - ``make scan-shift`` on the ECO netlist with the rebuilt table
+   * - E5
+     - After 100 window stalls and 2^32 - 50 ring stalls, STALL_COUNT reads 50 and the input cause count
+       4,294,967,246, so a rule that each cause count is at most STALL_COUNT fails.
+     - low
+     - The rules are stated on differences modulo 2^32 between snapshots, and the input term covers both
+       the ring and the activation window, so STALL_COUNT's difference is at most the sum of the two.
+     - ``make eco-wrap``: counts forced near 2^32 and the rules checked across the wrap
+   * - E6
+     - Difference rules across a reset, simulated with the patched register file and status link and a
+       model of the counts. A 40 ns rst_n pulse arrives while the copy holds STALL_COUNT
+       1,837, INPUT_WAIT_COUNT 1,224 and RESULT_WAIT_COUNT 1,021. Depending on the pulse's phase against
+       the handshake, the first STALL_COUNT read after STATUS.core_reset reads 0 is accepted (STATUS.stale
+       1), returns that pre-reset copy and loads its cause counts into the shadows. A later snapshot reads
+       113, 113 and 0, so I = 2^32 − 1,111 exceeds S = 2^32 − 1,724 with no rst_n between the two. A
+       snapshot before presetn (475, 362, 187) against one in the wait-state access just after it (0, 0, 0)
+       fails the same way, and presetn between a STALL_COUNT read and its 0x020 read mixes two copies.
+     - medium
+     - The rules now hold between two snapshots with no reset of either domain from the first read of the
+       first to the last read of the second, and the first snapshot after a reset is taken once
+       STATUS.stale has read 0. The interface says that a STALL_COUNT read can return the copy from before
+       the reset, or zero, until then.
+     - bench runs ``resets`` and ``apb``: a snapshot after each reset once STATUS.stale reads 0 and the
+       rules from there. The sweep of reset phases against the handshake was not run.
+   * - E7
+     - In the same simulation, presetn alone for 40 ns while the core counts stalls, then 20 idle pclk
+       cycles. STATUS reads stale 0 and STALL_COUNT reads 871 from a copy that the handshake loaded, while
+       INPUT_WAIT_COUNT still reads 0. The stall causes section says that after presetn the copy reads 0
+       until the next STALL_COUNT read loads it, but no read loads the copy.
+     - low
+     - The interface now says that after presetn the shadows read 0 until the next accepted STALL_COUNT
+       read, and the copy reads 0 until a fresh copy returns, as in release 1.1.
+     - bench run ``resets``: presetn alone, 0x020 and 0x024 read 0 in and after the reset, and the next
+       snapshot equals the one before it
+   * - E8
+     - rst_n low, presetn high, a read at 0x020. The Resets table of the interface document and the
+       specification's Configuration and reset section still say that the APB side refuses counter reads
+       during a core reset, so a testbench written from either expects pslverr. The interface's Registers
+       section says that reads of the cause counters are never refused, and the release probe relies on it.
+     - low
+     - Both places now name the refused reads as those of PASS_COUNT and STALL_COUNT.
+     - bench runs ``resets`` and ``apb``: reads at 0x020 and 0x024 while rst_n is low complete without
+       pslverr
+   * - E9
+     - The section's checks (I ≤ S, R ≤ S, S ≤ I + R) are symmetric in I and R and hold for I = R = S.
+       A register file that returns the result count at 0x020 and the input count at 0x024, or a core that
+       steps both counts in every stall cycle, passes every snapshot check of the planned test. Both terms
+       are defined by internal state (refill buffers, FIFO occupancy), so the interface gives no outcome at
+       the ports that tells the causes apart.
+     - medium
+     - The interface now gives these outcomes at the ports: with res_ready high throughout R stays 0, with
+       every source offering without a gap I stays 0, and with a starved wt lane and res_ready high I
+       steps exactly as S.
+     - bench run ``backpressure``: result back-pressure alone (I unchanged, R = S), starvation of one lane
+       and of every lane (R unchanged, I = S) and both at once, on every snapshot
+   * - E10
+     - Rules near 2^32. Two snapshots whose reads are 2^32 − 10 clk cycles apart meet the stated bound,
+       but their copies can be sampled further apart (the first 50 cycles before its read, the second 20).
+       With a stall in every cycle and the input cause in all but the last 40, S reads 20 and I
+       2^32 − 20. Separately, the section takes the differences modulo 2^32 but does not say that I + R
+       is not, and a 32-bit sum in a testbench or driver wraps: after 2^31 + 10 cycles with both causes,
+       I + R modulo 2^32 is 20, below S.
+     - low
+     - The interface now bounds the snapshots to less than 2^31 clk cycles (about 2.1 s) apart and takes
+       I + R without wrap, in 33 bits.
+     - ``make eco-wrap`` checks start values near 2^32. Counts forced forward by 2^31 between two
+       snapshots were not run.
 
 Notes that are not faults
 -------------------------

@@ -114,10 +114,19 @@ term at the same edge:
 
 In every clk cycle in which the stall register is 1, STALL_COUNT steps by one, the input cause count steps
 by one if the input term was among the conditions that set it, and the result cause count steps by one if
-the result term was. A cycle with both causes steps both, so the two cause counts may add up to more than
-STALL_COUNT, and STALL_COUNT minus their sum counts nothing. A cause count never steps in a cycle in which
-STALL_COUNT does not. All three counts are cleared by rst_n and wrap modulo 2^32. They travel to the pclk
-domain in the same status copy as STALL_COUNT.
+the result term was. Every stall cycle has at least one cause, so STALL_COUNT never steps by more than the
+two cause counts together, and a cycle with both causes steps both. A cause count never steps in a cycle in
+which STALL_COUNT does not. All three counts are cleared by rst_n and wrap modulo 2^32. They travel to the
+pclk domain in the same status copy as STALL_COUNT.
+
+The causes can be told apart at the ports:
+
+* with res_ready high throughout, the result cause count does not step, because the FIFO drains a result
+  every cycle and passes end at least three cycles apart;
+* with the act port and every wt lane offering beats without a gap, the input cause count does not step,
+  however long res_ready is low;
+* with one wt lane starved (gaps in its wt_valid) and res_ready high, the input cause count steps exactly
+  as STALL_COUNT.
 
 A host reads one consistent set through shadows. An accepted read of STALL_COUNT returns the STALL_COUNT of
 the current copy and, at the same pclk edge, loads the shadows of both cause counts from that same copy.
@@ -125,20 +134,23 @@ Reads at 0x020 and 0x024 return the shadows, and never load anything. A snapshot
 STALL_COUNT followed by reads of INPUT_WAIT_COUNT and RESULT_WAIT_COUNT with no other STALL_COUNT read in
 between. PASS_COUNT and STALL_COUNT read the copy exactly as in release 1.1.
 
-Between two snapshots taken less than 2^32 clk cycles apart, with no rst_n in between, the differences
-modulo 2^32 obey these rules, where S, I and R are the differences of STALL_COUNT, INPUT_WAIT_COUNT and
-RESULT_WAIT_COUNT:
+Let S, I and R be the differences of STALL_COUNT, INPUT_WAIT_COUNT and RESULT_WAIT_COUNT between two
+snapshots, each taken modulo 2^32. The snapshots must be less than 2^31 clk cycles (about 2.1 s) apart,
+which leaves room for the age of the copies that they return, and no reset of either domain may fall between
+the first read of the first and the last read of the second. Then:
 
 * I ≤ S and R ≤ S;
-* S ≤ I + R.
+* S ≤ I + R, with the sum taken without wrap (in 33 bits).
 
 The rules hold on differences only: after a wrap of one counter and not another, the values themselves can
 be in any order.
 
 The shadows are reset by presetn alone, and a core reset leaves them as they are. After rst_n the counts
 restart from 0 in the core, but the shadows keep their last values until the next accepted STALL_COUNT read,
-which is refused until the core has left reset. After presetn, the shadows and the copy read 0 until the next
-STALL_COUNT read loads them.
+which is refused until the core has left reset. After presetn, the shadows read 0 until the next accepted
+STALL_COUNT read, and the copy reads 0 until a fresh copy returns. After either reset, an accepted STALL_COUNT
+read can return the copy from before the reset, or zero, until STATUS.stale reads 0, so the first snapshot
+that the rules count from is taken once STATUS.stale has read 0 after the reset.
 
 Job and streams
 ---------------
@@ -224,7 +236,7 @@ rst_n        4 pclk periods (40 ns)    Clears the core: rings, banks, pipeline, 
                                        counters (the cause counts too, but not their shadows). act_ready, wt_ready and res_valid are low from the
                                        third clk edge after rst_n falls until the core has left reset
                                        and started a job. The APB side sees core_reset and refuses
-                                       configuration writes and counter reads.
+                                       configuration writes and reads of PASS_COUNT and STALL_COUNT.
 presetn      4 pclk periods (40 ns)    Sets every register, the status copy and the cause shadows to
                                        their reset values, so CTRL.enable falls and a running job stops
                                        as in Stopping above. The core keeps the configuration of its
@@ -236,7 +248,9 @@ After rst_n rises the core is out of reset within three clk cycles. If CTRL.enab
 new job at once, and the sources restart at vector 0 and at the start of a pass stream. Transfers that
 happened at the first three clk edges after rst_n fell are lost with the rest of the job.
 
-The register file leaves reset at the second rising edge of pclk after presetn rises, and apb_pready rises
+apb_pready is 0 from the third rising edge of pclk after presetn falls, since presetn reaches the register
+file through a two-flop synchronizer, and an access that completes before then is served as usual. The
+register file leaves reset at the second rising edge of pclk after presetn rises, and apb_pready rises
 one edge later. An access that starts in the first pclk cycle after presetn rises is therefore served with
 wait states: it completes at the first edge at which apb_pready is 1, with the outcome that the register file
 gives it then. Later accesses have no wait states.

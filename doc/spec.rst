@@ -278,7 +278,8 @@ pin enters its domain through a two-flop synchronizer.
 * rst_n alone clears the core. Both clocks must run. The minimum low time is four pclk periods (40 ns), so
   that the APB side sees the core reset through its own synchronizer (at most three pclk edges) and the core
   clears its synchronizer and pipeline (about four clk cycles). The APB side refuses configuration writes and
-  counter reads while it sees the reset, and its status copy is stale until the core answers afterwards.
+  reads of PASS_COUNT and STALL_COUNT while it sees the reset, and its status copy is stale until the core
+  answers afterwards.
 * presetn alone resets the registers. The enable falls, so a running job stops at its last begun vector as
   above, and the core keeps its job configuration until then. The minimum low time is four pclk periods.
 * Both together clear everything, also with a minimum of four pclk periods.
@@ -380,3 +381,35 @@ unmatched behind eight sequencer registers that duplicated others (the needs and
 which equal the current take's own fields, the window of a pass's first take, which equals that of the
 next advance, and the next take's valid flag). Synthesis merged each pair and kept one name, and the check
 kept the other. The sequencer now has one register for each of these values (run r13).
+
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 (stall cause counters) is a functional ECO on the routed database of release 1.1. The RTL,
+constraints and flow scripts of release 1.1 stay as they are, so ``make`` still rebuilds its database. The
+change is a patch (``eco/rtl.patch``, with the testbench's in ``eco/tb.patch``) that ``make eco-sources``
+applies to a copy of the sources, and ``make eco`` then works in a flow variant of its own:
+
+* The patched copy is synthesized by the release's own synthesis script.
+* ``eco/eco.tcl`` opens the routed release 1.1 database and the patched netlist side by side. Registers
+  keep their names in both, so the new registers (those that reach an output) and the changed ones (the
+  register file's read data and error response) are found by name. Each one's fan-in cone is copied gate
+  by gate back to registers, ports and anchors. An anchor is the D net of an unchanged register, or a named
+  net that an unpatched module drives, whose function is the same in both netlists. The clone of
+  ``stall_q`` therefore takes the stall register's own D net, and the cause cones never reach ``stall_q``.
+* The changed registers lose their old inputs, and the gates that drove only those are swept.
+* New cells start at the mean place of the cells that they connect to and are legalized into free sites
+  with every original cell locked. The filler and decap cells under them are removed, and the rest go back
+  under their own names.
+* Each new flop becomes a scan flop. Its clock pin hangs on the nearest leaf net of its own clock
+  signature (port and clock gates), and it is stitched onto the shortest chain of its own clock. The
+  ``clk`` flops are shared out over the fifteen ``clk`` chains in stripes from west to east, the ``pclk``
+  flops all join the one ``pclk`` chain, and the chain table is traced again from the scan inputs.
+* Setup, slew and hold are repaired on the new and changed nets only, with release 1.1's extracted
+  parasitics on every other net. A resized original cell would have to move, so every original cell keeps
+  its master.
+* Only the new and changed nets are routed again. The route, the reroute of any violations in sessions of
+  their own, the final report and the GDS merge are the release's own steps.
+
+The ECO has its own sign-off configuration, ``signoff/wde_eco.toml``, with the same locked limits, release
+1.1's goals, ``cells_moved`` held to 0 and a ``[frozen]`` table against the routed release 1.1 database.

@@ -5,7 +5,8 @@ import json
 import os
 import sys
 
-design_path, folder = sys.argv[1], sys.argv[2].rstrip("/")
+# The paths name the copy's final folder, while the files are looked for where the patches were applied.
+design_path, folder, patched = sys.argv[1], sys.argv[2].rstrip("/"), sys.argv[3].rstrip("/")
 with open(design_path) as handle:
     design = json.load(handle)
 
@@ -16,8 +17,9 @@ def moved(path):
 
 # RTL files that the patch adds follow the frozen ones.
 files = [moved(path) for path in design["files"]]
-files += sorted(set(glob.glob(f"{folder}/rtl/*.sv")) - set(files))
-missing = [path for path in files if not os.path.exists(path)]
+added = [f"{folder}/rtl/{os.path.basename(path)}" for path in glob.glob(f"{patched}/rtl/*.sv")]
+files += sorted(set(added) - set(files))
+missing = [path for path in files if not os.path.exists(patched + path[len(folder):])]
 if missing:
     sys.exit(f"design_json: missing {' '.join(missing)}")
 design["files"] = files

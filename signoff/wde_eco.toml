@@ -32,6 +32,85 @@ max = 32551
 figure = "cells_moved"
 max = 0
 
+# FROZEN LAYOUT
+# Every cell of release 1.1 keeps its place and master, and its clock tree keeps its cells. The ECO removes
+# the gates that drove only the old inputs of the register file's read data and error response (Yosys's
+# numbered gates of u_regs and three of its repair buffers), and the filler and decap cells under the new
+# cells. The 259 new flops are new sinks on existing leaf nets of the clock tree.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs/_*_", "u_regs/place*", "FILLER_*",
+          "u_ctrl/input_wait_count*", "u_ctrl/result_wait_count*", "u_ctrl/input_cause_q*",
+          "u_ctrl/result_cause_q*", "u_ctrl/u_stall_copy/*", "u_regs/copy_input_wait_count_q*",
+          "u_regs/copy_result_wait_count_q*", "u_regs/shadow_input_wait_count_q*",
+          "u_regs/shadow_result_wait_count_q*",
+          "u_status/status_word[66]$_SDFFE_PP0P_",
+          "u_status/status_word[67]$_SDFFE_PP0P_",
+          "u_status/status_word[68]$_SDFFE_PP0P_",
+          "u_status/status_word[69]$_SDFFE_PP0P_",
+          "u_status/status_word[70]$_SDFFE_PP0P_",
+          "u_status/status_word[71]$_SDFFE_PP0P_",
+          "u_status/status_word[72]$_SDFFE_PP0P_",
+          "u_status/status_word[73]$_SDFFE_PP0P_",
+          "u_status/status_word[74]$_SDFFE_PP0P_",
+          "u_status/status_word[75]$_SDFFE_PP0P_",
+          "u_status/status_word[76]$_SDFFE_PP0P_",
+          "u_status/status_word[77]$_SDFFE_PP0P_",
+          "u_status/status_word[78]$_SDFFE_PP0P_",
+          "u_status/status_word[79]$_SDFFE_PP0P_",
+          "u_status/status_word[80]$_SDFFE_PP0P_",
+          "u_status/status_word[81]$_SDFFE_PP0P_",
+          "u_status/status_word[82]$_SDFFE_PP0P_",
+          "u_status/status_word[83]$_SDFFE_PP0P_",
+          "u_status/status_word[84]$_SDFFE_PP0P_",
+          "u_status/status_word[85]$_SDFFE_PP0P_",
+          "u_status/status_word[86]$_SDFFE_PP0P_",
+          "u_status/status_word[87]$_SDFFE_PP0P_",
+          "u_status/status_word[88]$_SDFFE_PP0P_",
+          "u_status/status_word[89]$_SDFFE_PP0P_",
+          "u_status/status_word[90]$_SDFFE_PP0P_",
+          "u_status/status_word[91]$_SDFFE_PP0P_",
+          "u_status/status_word[92]$_SDFFE_PP0P_",
+          "u_status/status_word[93]$_SDFFE_PP0P_",
+          "u_status/status_word[94]$_SDFFE_PP0P_",
+          "u_status/status_word[95]$_SDFFE_PP0P_",
+          "u_status/status_word[96]$_SDFFE_PP0P_",
+          "u_status/status_word[97]$_SDFFE_PP0P_",
+          "u_status/status_word[98]$_SDFFE_PP0P_",
+          "u_status/status_word[99]$_SDFFE_PP0P_",
+          "u_status/status_word[100]$_SDFFE_PP0P_",
+          "u_status/status_word[101]$_SDFFE_PP0P_",
+          "u_status/status_word[102]$_SDFFE_PP0P_",
+          "u_status/status_word[103]$_SDFFE_PP0P_",
+          "u_status/status_word[104]$_SDFFE_PP0P_",
+          "u_status/status_word[105]$_SDFFE_PP0P_",
+          "u_status/status_word[106]$_SDFFE_PP0P_",
+          "u_status/status_word[107]$_SDFFE_PP0P_",
+          "u_status/status_word[108]$_SDFFE_PP0P_",
+          "u_status/status_word[109]$_SDFFE_PP0P_",
+          "u_status/status_word[110]$_SDFFE_PP0P_",
+          "u_status/status_word[111]$_SDFFE_PP0P_",
+          "u_status/status_word[112]$_SDFFE_PP0P_",
+          "u_status/status_word[113]$_SDFFE_PP0P_",
+          "u_status/status_word[114]$_SDFFE_PP0P_",
+          "u_status/status_word[115]$_SDFFE_PP0P_",
+          "u_status/status_word[116]$_SDFFE_PP0P_",
+          "u_status/status_word[117]$_SDFFE_PP0P_",
+          "u_status/status_word[118]$_SDFFE_PP0P_",
+          "u_status/status_word[119]$_SDFFE_PP0P_",
+          "u_status/status_word[120]$_SDFFE_PP0P_",
+          "u_status/status_word[121]$_SDFFE_PP0P_",
+          "u_status/status_word[122]$_SDFFE_PP0P_",
+          "u_status/status_word[123]$_SDFFE_PP0P_",
+          "u_status/status_word[124]$_SDFFE_PP0P_",
+          "u_status/status_word[125]$_SDFFE_PP0P_",
+          "u_status/status_word[126]$_SDFFE_PP0P_",
+          "u_status/status_word[127]$_SDFFE_PP0P_",
+          "u_status/status_word[128]$_SDFFE_PP0P_",
+          "u_status/status_word[129]$_SDFFE_PP0P_"]
+reason = "functional ECO: swept gates of the changed registers' old cones, fill under new cells, and new flops on existing clock leaves"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
