@@ -543,6 +543,8 @@ test-eco-wrap: eco-sources
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/eco
 ECO_THREADS ?= $(NUM_CORES)
 ECO_PADDING ?= 1
+ECO_BIN_DENSITY ?= 85
+ECO_ROUTE_ITERATIONS ?= 24
 
 eco: eco-synth final
 	mkdir -p $(ECO_LOGS)
@@ -550,7 +552,8 @@ eco: eco-synth final
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_START_DIR=$(abspath $(FLOW_RESULTS)) ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.odb \
 	  ECO_OUT_DB=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb ECO_LOG=$(abspath $(ECO_LOGS))/5_3_eco.log \
-	  ECO_PADDING=$(ECO_PADDING)
+	  ECO_PADDING=$(ECO_PADDING) ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	grep -q "^ECO route: " $(ECO_LOGS)/5_3_eco.log && test -f $(ECO_RESULTS)/5_3_fillcell.odb
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_3_eco_reroute
 	cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/6_1_fill.odb

@@ -411,12 +411,95 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
-foreach inst $created {
-    lassign [dict get $positions $inst] x y
+
+# Each new cell then takes the nearest bin of 20 rows square whose cells, old and new, stay under the bin
+# density limit. The first route of the ECO, with the cells packed at their mean places, ran into 444 of
+# its 590 violations in one 10 um square beside pass control in the middle of the die.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set bin [expr {20 * $row_height}]
+set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
+set bin_rows [expr {([$core yMax] - [$core yMin]) / $bin}]
+set used {}
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$inst getPlacementStatus] eq "NONE" || [string match FILLER* [$master getName]] ||
+            [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set column [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]} \
+            {$column <= min($columns - 1, ([$box xMax] - 1 - [$core xMin]) / $bin)} {incr column} {
+        for {set row [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]} \
+                {$row <= min($bin_rows - 1, ([$box yMax] - 1 - [$core yMin]) / $bin)} {incr row} {
+            set x_low [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+            set x_high [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+            set y_low [expr {max([$box yMin], [$core yMin] + $row * $bin)}]
+            set y_high [expr {min([$box yMax], [$core yMin] + ($row + 1) * $bin)}]
+            dict incr used "$column $row" [expr {($x_high - $x_low) * ($y_high - $y_low)}]
+        }
+    }
+}
+set limit [expr {$::env(ECO_BIN_DENSITY) / 100.0 * $bin * $bin}]
+set histogram {}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $bin_rows} {incr row} {
+        set taken [expr {[dict exists $used "$column $row"] ? [dict get $used "$column $row"] : 0}]
+        dict incr histogram [expr {min(10, int(10.0 * $taken / ($bin * $bin)))}]
+    }
+}
+puts "ECO bins: [llength [dict keys $used]] of [expr {$columns * $bin_rows}] bins hold cells; by tenths of density:\
+    [lsort -integer -index 0 -stride 2 $histogram]"
+set moved_home 0
+foreach inst [lsort -command {apply {{a b} {
+        expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $created] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    lassign [dict get $positions $inst] x y
+    set home_column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin))}]
+    set home_row [expr {min($bin_rows - 1, max(0, ($y - [$core yMin]) / $bin))}]
+    set found ""
+    for {set ring 0} {$ring < max($columns, $bin_rows) && $found eq ""} {incr ring} {
+        set best ""
+        for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
+            for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
+                if {max(abs($column - $home_column), abs($row - $home_row)) != $ring ||
+                        $column < 0 || $row < 0 || $column >= $columns || $row >= $bin_rows} {
+                    continue
+                }
+                set taken [expr {[dict exists $used "$column $row"] ? [dict get $used "$column $row"] : 0}]
+                if {$taken + $area > $limit} {
+                    continue
+                }
+                set distance [expr {abs($column - $home_column) + abs($row - $home_row)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best "$column $row"
+                    set best_distance $distance
+                }
+            }
+        }
+        set found $best
+    }
+    if {$found eq ""} {
+        error "ECO: no bin under [set ::env(ECO_BIN_DENSITY)]% for [$inst getName]"
+    }
+    dict incr used $found $area
+    lassign $found column row
+    if {$column != $home_column || $row != $home_row} {
+        incr moved_home
+    }
+    if {$column != $home_column} {
+        set x [expr {[$core xMin] + $column * $bin + $bin / 2}]
+    }
+    if {$row != $home_row} {
+        set y [expr {[$core yMin] + $row * $bin + $bin / 2}]
+    }
+    dict set positions $inst [list $x $y]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+puts "ECO bins: $moved_home of [llength $created] new cells placed outside their home bin"
 
 # CLOCK PINS
 # A clock's signature is its port and the clock gates above it. Each new flop hangs on the leaf net of its own
@@ -819,14 +902,16 @@ close $channel
 # ROUTING
 # As in the routed ECO of release 1.1: a route that stops on a pin without an access point (DRT-1231) is run
 # again once that cell's nets have lost their wires, and violations that remain are routed again in sessions
-# of their own by the flow's reroute step.
+# of their own by the flow's reroute step. The first route of this ECO held 10 violations from its 12th
+# iteration to its 16th without change, so the route stops after fewer iterations than the flow's 64 and
+# leaves such a remainder to the reroute.
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 set drt_log $::env(ECO_LOG)
 set drc_report $report_dir/5_3_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} \
-            message]} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+            -drc_report_iter_step 5 -verbose 1} message]} {
         break
     }
     if {$attempt >= 2 || ![string match *DRT-1231* $message] || ![file exists $drt_log]} {
