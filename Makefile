@@ -544,7 +544,7 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/eco
 ECO_THREADS ?= $(NUM_CORES)
 ECO_PADDING ?= 1
 ECO_BIN_DENSITY ?= 85
-ECO_ROUTE_ITERATIONS ?= 24
+ECO_ROUTE_ITERATIONS ?= 14
 
 eco: eco-synth final
 	mkdir -p $(ECO_LOGS)

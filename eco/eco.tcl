@@ -904,7 +904,7 @@ close $channel
 # again once that cell's nets have lost their wires, and violations that remain are routed again in sessions
 # of their own by the flow's reroute step. The first route of this ECO held 10 violations from its 12th
 # iteration to its 16th without change, so the route stops after fewer iterations than the flow's 64 and
-# leaves such a remainder to the reroute.
+# leaves such a remainder to the reroute (14 iterations, by which the first route was down to 10).
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 set drt_log $::env(ECO_LOG)
 set drc_report $report_dir/5_3_eco_drc.rpt
