@@ -944,6 +944,10 @@ if {![design_is_routed]} {
 }
 
 # FILL
+# The routed database is kept before the fill. Fill cells that no new cell covers go back under their own
+# names, and the sites left free in those that were taken out are filled from the left, widest cell first.
+# filler_placement cannot do this, since it takes the restored fill cells for free sites.
+write_db $::env(RESULTS_DIR)/5_3_eco_route.odb
 set rows {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_masters [$inst getName]]} {
@@ -951,32 +955,69 @@ foreach inst [$block getInsts] {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        error "ECO fill: no master $name"
+    }
+    lappend fill_masters [list [$master getWidth] $master]
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
 set restored 0
+set added 0
 foreach filler $fillers {
     lassign $filler name master_name location orient
     set master [$db findMaster $master_name]
     lassign $location x y
     set x_max [expr {$x + [$master getWidth]}]
-    set overlap 0
+    set covers {}
     if {[dict exists $rows $y]} {
         foreach span [dict get $rows $y] {
             if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
-                set overlap 1
-                break
+                lappend covers $span
             }
         }
     }
-    if {$overlap} {
+    if {[llength $covers] == 0} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
         continue
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
+    set gaps {}
+    set start $x
+    foreach span [lsort -integer -index 0 $covers] {
+        lassign $span low high
+        if {$low > $start} {
+            lappend gaps [list $start [expr {min($low, $x_max)}]]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$start < $x_max} {
+        lappend gaps [list $start $x_max]
+    }
+    foreach gap $gaps {
+        lassign $gap position end
+        foreach entry $fill_masters {
+            lassign $entry width fill_master
+            while {$position + $width <= $end} {
+                incr added
+                set inst [odb::dbInst_create $block $fill_master "ECO_FILLER_$added"]
+                $inst setOrient $orient
+                $inst setLocation $position $y
+                $inst setPlacementStatus PLACED
+                incr position $width
+            }
+        }
+        if {$position != $end} {
+            error "ECO fill: a gap of [expr {$end - $position}] at $position $y is narrower than every fill cell"
+        }
+    }
 }
-puts "ECO fill: $restored of [llength $fillers] filler cells restored"
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+puts "ECO fill: $restored of [llength $fillers] fill cells restored, $added added in the gaps"
 global_connect
 check_placement
 write_db $out_db

@@ -23,7 +23,7 @@ source [file join [file dirname [info script]] cell_classes.tcl]
 set groups {
     clock_tree     {clock_buffer clock_gate}
     registers      {scan_flop other_flop}
-    logic          {logic tie tap fill_decap}
+    logic          {logic eco_logic tie tap fill_decap}
     hold_buffers   {hold_buffer}
     repair_buffers {repair_buffer port_buffer eco}
     macros         {macro}
