@@ -488,9 +488,10 @@ prove-unready:
 # into a flow variant of its own, and eco/eco.tcl copies the changed logic into the routed database.
 ECO = $(BUILD)/eco
 ECO_SOURCES = $(ECO)/sources
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/$(ECO_VARIANT)
 ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)"
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)"
 
 .PHONY: eco-sources eco-synth eco eco-stall
 
@@ -540,7 +541,7 @@ test-eco-wrap: eco-sources
 # The ECO writes the routed and filled database of the variant. Violations that its route leaves are routed
 # again in sessions of their own by the release's reroute step, and the flow's final report and GDS merge
 # then run on the variant as they run on the release.
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/$(ECO_VARIANT)
 ECO_THREADS ?= $(NUM_CORES)
 ECO_PADDING ?= 1
 ECO_BIN_DENSITY ?= 85

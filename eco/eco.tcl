@@ -246,6 +246,26 @@ foreach inst [$netlist getInsts] {
         dict set net_map [$net getName] $start_net
     }
 }
+
+# The stall register's copy has stall_q's next state (stall_any, cleared by rst). Its module applies the
+# reset on its own, so the patched netlist builds that input apart from stall_q's, and a cone copied from it
+# read stall_q through the ring and window multiplexer (build g6). The copy therefore takes stall_q's own D
+# net.
+set same_next_state {u_ctrl/u_stall_copy/stall_copy_q* u_ctrl/stall_q$_SDFF_PP0_}
+foreach {copy_pattern original_name} $same_next_state {
+    set copies {}
+    foreach inst $new_registers {
+        if {[string match $copy_pattern [$inst getName]]} {
+            lappend copies $inst
+        }
+    }
+    set original [$block findInst $original_name]
+    if {[llength $copies] != 1 || $original eq "NULL"} {
+        error "ECO: [llength $copies] copies match $copy_pattern, or no $original_name"
+    }
+    dict set net_map [[[[lindex $copies 0] findITerm D] getNet] getName] [[$original findITerm D] getNet]
+}
+
 foreach net [$netlist getNets] {
     set name [$net getName]
     if {[dict exists $net_map $name] || [regexp {(^|/)_\d+_$} $name] || [$net isSpecial]} {

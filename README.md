@@ -90,14 +90,18 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the function checks of `signoff` (lock, design, bench, coverage, mutants), the flow through
-placement, the placed design's floorplan, scan and supply checks, and `signoff run --early` on the placed
-database.
+It runs the function checks of `signoff` (lock, design, bench, coverage, mutants) for release 1.1 and, on
+the patched copy that `make eco-sources` writes, for release 1.2 (`signoff/wde_eco.toml`, beside the
+placement), the flow through placement, the wrap bench of the cause counters and its fault (`make eco-wrap
+test-eco-wrap`), the placed design's floorplan, scan and supply checks, and `signoff run --early` on the
+placed database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis, floorplan, placement with the
-scan stitch, clock tree, routing and the routed ECO), builds the hand-off views, runs `signoff run
-signoff/wde.toml --record`, and then the project's own checks, each of which must print its own PASS line
-with its figure:
+scan stitch, clock tree, routing and the routed ECO), then the release 1.2 ECO on that database (`make eco`:
+the patched copy's synthesis, `eco/eco.tcl`, the reroute, the final report and GDS), and judges each release
+in turn: it builds that release's hand-off views, runs `signoff run signoff/wde.toml --record` or
+`signoff run signoff/wde_eco.toml --record`, and then the project's own checks on that release's layout,
+each of which must print its own PASS line with its figure:
 
 | Target | Checks |
 |---|---|
@@ -117,10 +121,11 @@ Each check has a test of its own that must fail on a deliberate fault (`make tes
 test-scan-shift test-slvt-share test-views test-report-scripts`). The stages alone are `make synth floorplan place cts route
 final`, the bench alone is `make sim`, and `make views` writes the hand-off views (GDS, LEF, Liberty at SS
 and FF, netlist, SPEF, plain SDC per mode and corner) and checks them. The LEF, Liberty and SDC views are
-committed in `views/`.
+committed in `views/` for release 1.1 and in `eco/views/` for release 1.2.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with its
-ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and SBY with ABC for
+ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, patch and rsync, and
+SBY with ABC for
 `make prove-unready`, which runs outside CI. `build/` holds
 every result and can be a link to a cache folder.
 
@@ -132,5 +137,6 @@ every result and can be a link to a cache folder.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/release.rst`: the releases, their views, checksums and known limits.
+- `eco/`: the release 1.2 ECO (RTL and testbench patches, the ECO script, its committed views).
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the figures of
   the recorded sign-off run.
