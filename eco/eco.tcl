@@ -640,6 +640,23 @@ proc drives_scan_out {inst} {
     return 0
 }
 
+# The scan enable net of the original scan flop nearest to a new one. Build g6 hung all 128 new pclk flops on
+# the enable net of the one flop that their run followed, and their SE pins slewed 1.7 ns.
+proc nearest_scan_enable {flop} {
+    global positions originals_by_place
+    lassign [dict get $positions $flop] x y
+    set best ""
+    foreach entry $originals_by_place {
+        lassign $entry other_x other_y net
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc next_scan_pin {net} {
     set found {}
     set nets [list $net]
@@ -659,6 +676,14 @@ proc next_scan_pin {net} {
         error "ECO: [llength $found] scan inputs behind net [$net getName]"
     }
     return [lindex $found 0]
+}
+
+set originals_by_place {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $created} {
+        lassign [center $inst] x y
+        lappend originals_by_place [list $x $y [[$inst findITerm SE] getNet]]
+    }
 }
 
 foreach clock {clk pclk} {
@@ -757,7 +782,7 @@ foreach clock {clk pclk} {
         $follower disconnect
         foreach flop $ordered {
             [$flop findITerm SI] connect $previous
-            [$flop findITerm SE] connect [[$member findITerm SE] getNet]
+            [$flop findITerm SE] connect [nearest_scan_enable $flop]
             set previous [[$flop findITerm QN] getNet]
         }
         $follower connect $previous
@@ -797,8 +822,7 @@ foreach inst $created {
 }
 
 # REPAIR
-# The nets that kept their pins are held, so that the repairs add buffers only on the new and changed nets. Old nets keep the extracted parasitics of release 1.1, new
-# and changed ones are estimated from placement.
+# The nets that kept their pins are held, so that the repairs add buffers only on the new and changed nets.
 global_connect
 set held_nets {}
 foreach net [$block getNets] {
@@ -813,10 +837,39 @@ foreach net [$block getNets] {
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
+# Old nets keep release 1.1's extraction. Note that the new nets are then timed with no wire at all: the
+# repair of build g6 saw +15.7 ps where the routed counters missed by 207 ps. Placement estimates on every
+# net instead (build g8) put 434 old endpoints under -391 ps that the held nets cannot mend. So each new net
+# gets the wire capacitance of its half perimeter at the platform's signal wire rate.
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $start_dir/6_final.spef
 }
+set wire_loads 0
+foreach net [$block getNets] {
+    if {![string match eco_net_* [$net getName]]} {
+        continue
+    }
+    set box ""
+    foreach term [$net getITerms] {
+        lassign [center [$term getInst]] x y
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x_low y_low x_high y_high
+            set box [list [expr {min($x_low, $x)}] [expr {min($y_low, $y)}] [expr {max($x_high, $x)}] \
+                [expr {max($y_high, $y)}]]
+        }
+    }
+    if {$box eq ""} {
+        continue
+    }
+    lassign $box x_low y_low x_high y_high
+    set length [expr {double($x_high - $x_low + $y_high - $y_low) / $units}]
+    set_load [expr {0.173323 * $length}] [get_nets [$net getName]]
+    incr wire_loads
+}
+puts "ECO: wire loads on $wire_loads new nets"
 report_eco_timing "before repair"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -50,10 +50,10 @@ fan-in::
 g1 was stopped there after about two hours, with 2 violations left and each pass taking four minutes. The
 placement then gained a density limit: each new cell takes the nearest bin of 20 rows square whose cells
 stay under the limit, and keeps one free site on either side. At 70% (g3), 1,212 of the 1,766 new cells left
-their home bin and the estimated setup slack after repair was -25.6 ps (114 endpoints), because the
-counters' carry chains were spread out. At 85% (g4, g5, g6), 984 cells left their home bin, and repair met
-setup and hold on the estimates as in release 1.1 (+15.70 ps and +5.86 ps). The route of g6 (14 threads)
-converged in nine passes::
+their home bin and the repair reported -25.6 ps of setup (114 endpoints). At 85% (g4, g5, g6), 984 cells
+left their home bin, and the repair reported +15.70 ps and +5.86 ps. Both figures came from timing that, as
+g6's sign-off showed below, left the new nets without wire, so they only rank the two limits. g4 and g5 were
+stopped in their routes. The route of g6 (14 threads) converged in nine passes::
 
     [INFO DRT-0199]   Number of violations = 7647.    (first pass)
     [INFO DRT-0199]   Number of violations = 187.     (fifth)
@@ -69,4 +69,65 @@ script itself.
 Results
 -------
 
-@RESULTS@
+``make eco`` ended with the reroute step finding nothing to do, the final report and the GDS::
+
+    ECO route: 0 violations after 1 attempts
+    ECO fill: 92485 of 94494 fill cells restored, 3352 added in the gaps
+    ECO route: 0 violations in the layout before round 1 of routing in a new session
+
+The views of g6 passed ``make views`` (``VIEWS PASS``). ``signoff run signoff/wde_eco.toml --record`` gave::
+
+    SIGNOFF FAIL wde_eco (not signed off): 23 passed; failed: crossings, frozen, drc, lvs, slack, clocks,
+    electrical; not applicable: antenna, levels, faults, record
+
+Passed, among others: equiv (the ECO netlist against the synthesized patched RTL), rtl (against the patched
+sources), gatesim (the patched bench on both netlists), structure, placement, routing, grid, ir, power and
+goals (cell area 9,560.1 um2 against 10,500, power 60.52 mW against 61.0, die 29,994 um2, cells_moved 0).
+The failures and what follows from each:
+
+* slack: setup -206.8 ps at SS from ``input_wait_count[3]`` to ``input_wait_count[31]``, through fourteen
+  OR gates of the copied incrementer, 15 endpoints in all. The repair had reported +15.7 ps, because the
+  script read release 1.1's SPEF after the placement estimates, and the new nets, which the SPEF does not
+  name, were then timed with no wire. Hold -42.8 ps at FF on new scan hops (``status_word[117]/SI``, 25
+  endpoints). Build g8 timed every net on placement estimates instead and was stopped after its repair:
+  the estimates put 434 endpoints of release 1.1's own paths under the margin, down to -391.4 ps, and
+  740 under hold, to -87.1 ps, none of which the repair may touch, and setup ended at -134.0 ps. Build g9
+  kept the extraction for old nets and gave each of the 1,751 new nets the wire capacitance of its half
+  perimeter. Its timing before repair, -214.6 ps, now agrees with g6's routed -206.8 ps, but the repair
+  only reached -71.6 ps (123 endpoints), and -57.5 ps once the one resized original went back to its
+  master, so g9 was stopped before its route. The copied 32-bit incrementers are fourteen gates deep and
+  spread over several bins, and sizing cannot close them at 1 GHz. They need a faster form in the RTL patch
+  (a registered carry between the two halves of each count, say) or a placement that keeps each count
+  together, and this is the next step of the ECO.
+* electrical: SE slew 1.67 ns on the new pclk flops, all 128 of which took the scan enable net of the one
+  flop that their run followed. Each new flop now takes the enable net of its nearest original scan flop.
+* clocks: clock slew 289.4 ps at TT (limit 60) on the new pclk flops' CLK pins, 196 pins over. The rule
+  that a leaf may take as many new sinks as it had is too loose for ``pclk``, whose 136 flops sit on few
+  leaves. Not yet changed.
+* crossings: the cause shadows were listed as receivers of the status word, and the command rejects a
+  listed register that no crossing reaches, since they load from the copy inside the pclk domain. The list
+  now names the two copies alone.
+* frozen: ``FILLER_*`` was excused but matches no change, since the command does not count fill cells. The
+  entry is gone.
+* drc and lvs: FIN.W.2 (20) and WELL.W.1 (2) at x 104.9, y 5.2 um, and 18 n-wells without a tap near x 86
+  to 93, y 4.6 to 9.5 um, in the rows where the script refilled sites by itself. Not yet understood.
+
+``make eco-stall`` showed the copy of the stall register still tapping ``stall_q`` in g6::
+
+    STALL before: stall_q drives 4 pins (...), worst setup slack from it 27.99 ps at SS
+    STALL after: stall_q drives 7 pins (..., u_ctrl/eco_gate_231/B, u_ctrl/eco_gate_239/A,
+    u_ctrl/eco_gate_240/A, ...), worst setup slack from it -23.74 ps at SS, to u_ctrl/stall_count[30]$_SDFF_PP0_/D
+
+So the stall_enable class lost 51.7 ps, the hazard of review row E3 exactly.
+
+The copy's module applies rst to its input on its own, so the patched netlist builds that input apart from
+``stall_q``'s D net, and the anchor on ``stall_q``'s D net did not catch it: the cone of ``stall_any``, with
+the multiplexer that ``stall_q`` selects, was copied. The script now gives the copy ``stall_q``'s own D net
+(both are ``stall_any`` cleared by rst, and equiv proves the pair); build g7 copied 1,492 gates instead of
+1,507, and was stopped in its route when g6's sign-off showed the other faults. g8 (the scan enable and
+the copy's input fixed, all nets estimated) and g9 (wire loads on the new nets) ran to their repair.
+
+Not run: the project checks of g6 (stopped after the command's verdict, because their prerequisites started
+to rebuild release 1.1's floorplan in this reused build folder; the base results were checked afterwards and
+are byte-equal to run r24's), a route of the fixed script, and the release run. Release 1.1 stays the
+signed-off release.

@@ -36,11 +36,12 @@ max = 0
 # Every cell of release 1.1 keeps its place and master, and its clock tree keeps its cells. The ECO removes
 # the gates that drove only the old inputs of the register file's read data and error response (Yosys's
 # numbered gates of u_regs and three of its repair buffers), and the filler and decap cells under the new
-# cells. The 259 new flops are new sinks on existing leaf nets of the clock tree.
+# cells, which the command does not count. The 259 new flops are new sinks on existing leaf nets of the clock
+# tree.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs/_*_", "u_regs/place*", "FILLER_*",
+except = ["u_regs/_*_", "u_regs/place*",
           "u_ctrl/input_wait_count*", "u_ctrl/result_wait_count*", "u_ctrl/input_cause_q*",
           "u_ctrl/result_cause_q*", "u_ctrl/u_stall_copy/*", "u_regs/copy_input_wait_count_q*",
           "u_regs/copy_result_wait_count_q*", "u_regs/shadow_input_wait_count_q*",
@@ -199,12 +200,13 @@ from = ["presetn"]
 to = ["u_apb_reset.stage_1_q"]
 reason = "presetn enters the APB domain through its reset synchronizer"
 
+# The cause shadows load from the copy inside the pclk domain, so they receive nothing from this crossing,
+# and the command fails a listed name that no crossing reaches (build g6 of run r25).
 [[crossing]]
 scheme = "qualified"
 from = ["u_status.status_word"]
 to = ["u_regs.copy_pass_count_q", "u_regs.copy_running_q", "u_regs.copy_stall_count_q", "u_regs.copy_stopped_q",
-      "u_regs.copy_input_wait_count_q", "u_regs.copy_result_wait_count_q", "u_regs.shadow_input_wait_count_q",
-      "u_regs.shadow_result_wait_count_q"]
+      "u_regs.copy_input_wait_count_q", "u_regs.copy_result_wait_count_q"]
 reason = "the core's status word changes only with the acknowledge toggle, and the APB side loads it two pclk edges after the synchronized toggle"
 
 [[crossing]]

@@ -22,6 +22,25 @@ targets table below, and `doc/release.rst` lists its views, checksums and known 
 stage by stage, the same database as build f5 of run r22, from which the committed views were written, and
 as run r23's clean build.
 
+**Release 1.2** (stall cause counters, a functional ECO on release 1.1's routed database) is in work and
+not released, so release 1.1 remains the signed-off release. What stands:
+
+- Specification: two read-only registers, INPUT_WAIT_COUNT at 0x020 and RESULT_WAIT_COUNT at 0x024, read
+  through shadows that an accepted STALL_COUNT read loads (`doc/interface.rst`, Stall causes; review rows
+  E1 to E10 in `doc/design_review.rst`).
+- `eco/rtl.patch` and `eco/tb.patch` on a copy of the frozen sources (`make eco-sources`). The function
+  checks of `signoff/wde_eco.toml` pass on the copy: lock, design, bench (576 cycles per pass, no stall),
+  coverage (99.4% of lines, 98.9% of branches) and mutants (30 of 30, 19 of 20 in control logic). `make
+  eco-wrap` passes, and `make test-eco-wrap` shows it failing on a saturating count.
+- `make eco` builds the ECO from the routed release 1.1 database (`eco/eco.tcl`). The RTL, constraints and
+  flow scripts of release 1.1 are byte-equal to 1b9cca8's (`git diff --stat 1b9cca8 -- rtl flow
+  constraints` is empty).
+- Build g6 of run r25 (commit 1ced465) routed clean and went through `signoff run signoff/wde_eco.toml`:
+  23 checks passed (equiv, rtl, gatesim, structure, placement, routing, grid, ir, power, goals among them,
+  with cell area 9,560.1 um2 and 60.52 mW), and crossings, frozen, drc, lvs, slack, clocks and electrical
+  failed. The causes, and the fixes made since that have not yet been through a route, are in run r25 and
+  in `signoff/pending`. The project checks of g6 were not run to their end.
+
 **Release 1.0** at commit fe74e79 stays buildable from its commit, and its entry in `doc/release.rst`
 stays.
 
