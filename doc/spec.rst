@@ -398,18 +398,22 @@ applies to a copy of the sources, and ``make eco`` then works in a flow variant 
   net that an unpatched module drives, whose function is the same in both netlists. The clone of
   ``stall_q`` therefore takes the stall register's own D net, and the cause cones never reach ``stall_q``.
 * The changed registers lose their old inputs, and the gates that drove only those are swept.
-* New cells start at the mean place of the cells that they connect to and are legalized into free sites
-  with every original cell locked. The filler and decap cells under them are removed, and the rest go back
-  under their own names.
+* New cells start at the mean place of the cells that they connect to, move to the nearest bin (20 rows
+  square) whose cells stay under 85% density, and are legalized into free sites with a free site on either
+  side and every original cell locked. The fill cells under them are removed, the rest go back under their
+  own names, and the sites left free are filled again.
 * Each new flop becomes a scan flop. Its clock pin hangs on the nearest leaf net of its own clock
-  signature (port and clock gates), and it is stitched onto the shortest chain of its own clock. The
+  signature (port and clock gates), its scan enable on that of the nearest original scan flop, and it is
+  stitched onto the shortest chain of its own clock. The
   ``clk`` flops are shared out over the fifteen ``clk`` chains in stripes from west to east, the ``pclk``
   flops all join the one ``pclk`` chain, and the chain table is traced again from the scan inputs.
 * Setup, slew and hold are repaired on the new and changed nets only, with release 1.1's extracted
-  parasitics on every other net. A resized original cell would have to move, so every original cell keeps
-  its master.
+  parasitics on every other net and the wire capacitance of its half perimeter on each new net. A resized
+  original cell would have to move, so every original cell keeps its master.
 * Only the new and changed nets are routed again. The route, the reroute of any violations in sessions of
   their own, the final report and the GDS merge are the release's own steps.
 
 The ECO has its own sign-off configuration, ``signoff/wde_eco.toml``, with the same locked limits, release
 1.1's goals, ``cells_moved`` held to 0 and a ``[frozen]`` table against the routed release 1.1 database.
+Its first routed build (run r25) missed setup on the copied 32-bit incrementers of the cause counts, which
+are fourteen gates deep, so the counts still need a faster form before release 1.2 can be signed off.
