@@ -127,6 +127,10 @@ the multiplexer that ``stall_q`` selects, was copied. The script now gives the c
 1,507, and was stopped in its route when g6's sign-off showed the other faults. g8 (the scan enable and
 the copy's input fixed, all nets estimated) and g9 (wire loads on the new nets) ran to their repair.
 
+``.ci/run`` on a fresh clone of c91ee86, with an empty build folder and HOME, passed in 12 min 20 s: the
+function checks of both configurations (``SIGNOFF PARTIAL wde_eco (not signed off): 5 passed``, bench 576
+cycles per pass with no stall), the placement and its checks, ``WRAP PASS`` and the wrap check's fault.
+
 Not run: the project checks of g6 (stopped after the command's verdict, because their prerequisites started
 to rebuild release 1.1's floorplan in this reused build folder; the base results were checked afterwards and
 are byte-equal to run r24's), a route of the fixed script, and the release run. Release 1.1 stays the
