@@ -545,16 +545,20 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/$(ECO_VARIANT)
 ECO_THREADS ?= $(NUM_CORES)
 ECO_PADDING ?= 1
 ECO_BIN_DENSITY ?= 85
+ECO_PLACER ?= global
+ECO_GLOBAL_DENSITY ?= 0.8
 ECO_ROUTE_ITERATIONS ?= 14
 
 eco: eco-synth final
 	mkdir -p $(ECO_LOGS)
 	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc; do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; done
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
+	# OpenROAD reads a script as it runs it, so the run takes a copy: an edit made meanwhile broke a run.
+	cp eco/eco.tcl $(ECO_RESULTS)/eco.tcl
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_START_DIR=$(abspath $(FLOW_RESULTS)) ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.odb \
 	  ECO_OUT_DB=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb ECO_LOG=$(abspath $(ECO_LOGS))/5_3_eco.log \
-	  ECO_PADDING=$(ECO_PADDING) ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	  ECO_PADDING=$(ECO_PADDING) ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) ECO_PLACER=$(ECO_PLACER) \
+	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	grep -q "^ECO route: " $(ECO_LOGS)/5_3_eco.log && test -f $(ECO_RESULTS)/5_3_fillcell.odb
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_3_eco_reroute
 	cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/6_1_fill.odb

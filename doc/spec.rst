@@ -398,22 +398,35 @@ applies to a copy of the sources, and ``make eco`` then works in a flow variant 
   net that an unpatched module drives, whose function is the same in both netlists. The clone of
   ``stall_q`` therefore takes the stall register's own D net, and the cause cones never reach ``stall_q``.
 * The changed registers lose their old inputs, and the gates that drove only those are swept.
-* New cells start at the mean place of the cells that they connect to, move to the nearest bin (20 rows
-  square) whose cells stay under 85% density, and are legalized into free sites with a free site on either
-  side and every original cell locked. The fill cells under them are removed, the rest go back under their
-  own names, and the sites left free are filled again.
-* Each new flop becomes a scan flop. Its clock pin hangs on the nearest leaf net of its own clock
-  signature (port and clock gates), its scan enable on that of the nearest original scan flop, and it is
-  stitched onto the shortest chain of its own clock. The
+* The fill and decap cells are taken out. New cells first take places breadth first from the placed cells
+  that they connect to, then the mean place of their neighbours over 200 rounds, then the nearest bin (20
+  rows square) whose cells, counting a free site on either side of each new one, stay under 85% density.
+  The global placer then moves the new cells alone (``ECO_PLACER = global``, target density 0.8) with every
+  original cell locked, and the detailed placer legalizes them into free sites with a free site on either
+  side, every original cell again locked.
+* Each new flop becomes a scan flop and is stitched onto the shortest chain of its own clock. The new flops
+  of one clock signature (port and clock gates) are grouped by 20 um squares, at most 16 to a group, and
+  each group is clocked by a new buffer that is a sink of the nearest leaf net of that signature, so that
+  each leaf gains one pin a group and the new flops' clock comes one buffer after their leaf's. The
   ``clk`` flops are shared out over the fifteen ``clk`` chains in stripes from west to east, the ``pclk``
   flops all join the one ``pclk`` chain, and the chain table is traced again from the scan inputs.
-* Setup, slew and hold are repaired on the new and changed nets only, with release 1.1's extracted
-  parasitics on every other net and the wire capacitance of its half perimeter on each new net. A resized
-  original cell would have to move, so every original cell keeps its master.
-* Only the new and changed nets are routed again. The route, the reroute of any violations in sessions of
-  their own, the final report and the GDS merge are the release's own steps.
+* The new flops take the scan enable from a branch of their own: one buffer on the net with the most setup
+  slack among those that the enable's input buffer and the buffers behind it drive, and one buffer behind
+  it for each group of at most 16 new flops in a 10 um square. The enable's original tree keeps its loads,
+  apart from that one new pin.
+* After legalization the setup and hold repairs run once more on the legalized places, and the new cells are
+  legalized again.
+* Setup, slew and hold are repaired on the new and changed nets only. Every net that kept its pins keeps
+  release 1.1's extracted parasitics, and every new or changed net takes the placement estimate, net by net.
+  A resized original cell would have to move, so every original cell keeps its master.
+* Only the new and changed nets are routed again. The fill cells that no new cell covers go back under
+  their own names, and every site that a cell held in release 1.1 and none holds now (the rest of the
+  removed fill cells and the swept gates' sites) is filled again in the row's orientation. The route, the
+  reroute of any violations in sessions of their own, the final report and the GDS merge are the release's
+  own steps.
 
 The ECO has its own sign-off configuration, ``signoff/wde_eco.toml``, with the same locked limits, release
 1.1's goals, ``cells_moved`` held to 0 and a ``[frozen]`` table against the routed release 1.1 database.
-Its first routed build (run r25) missed setup on the copied 32-bit incrementers of the cause counts, which
-are fourteen gates deep, so the counts still need a faster form before release 1.2 can be signed off.
+Its first routed build (run r25) missed setup on the cause counts, which the ECO had spread over the die;
+run r26 gives the placement, scan enable, clock and fill steps above, and its build g25 passes that
+configuration's sign-off, with the clock skew of ``make clock-report`` still over its limit.

@@ -5,7 +5,8 @@
 # builder uses clkbuf, clkload and delaybuf, and the repair steps use their own prefixes, under the module
 # of the cell that they repair. The first buffer that a setup repair inserts to split loads has no number
 # (run r21). The SRAMs' clock buffers are placed with the tree (run r22), and the ECO's own delay cells take
-# the hold repair's name. The gates that the release 1.2 ECO copies from the patched netlist are eco_gate_N.
+# the hold repair's name. The gates that the release 1.2 ECO copies from the patched netlist are eco_gate_N, and
+# the buffers of the scan enable branch for its new flops eco_enable_buffer_root and _N.
 set rules {
     macro         block                        .
     tap           {TAPCELL*}                   .
@@ -21,7 +22,7 @@ set rules {
     hold_buffer   *                            {^hold\d+$}
     repair_buffer *                            {^(rebuffer|split|wire|max_cap|max_length|load_slew|place|clone)\d+$|^split$}
     logic         *                            {^_\d+_$}
-    eco_logic     *                            {^eco_gate_\d+$}
+    eco_logic     *                            {^eco_(gate_\d+|enable_buffer_(\d+|root))$}
 }
 set classes {}
 foreach {class masters pattern} $rules {
