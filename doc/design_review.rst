@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases through
 limits, errors and mode changes, and the timing budgets. Each row below is a case that failed on an earlier
 form of the plan, with the fix that the specification now carries and the test or run that covers it.
 Findings D1 and D2 come from a second reading of the plan, F1 to F3 from the review of release 1.1's
-smaller outline, E1 to E5 from the review of the release 1.2 plan (stall cause counters as an ECO), and E6 to
-E10 from a reading of its specification by a reviewer who had no part in it.
+smaller outline, E1 to E5 from the review of the release 1.2 plan (stall cause counters as an ECO), E6 to
+E10 from a reading of its specification by a reviewer who had no part in it, and E11 from a mutant that
+survived the release 1.2 bench.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,18 @@ E10 from a reading of its specification by a reviewer who had no part in it.
        I + R without wrap, in 33 bits.
      - ``make eco-wrap`` checks start values near 2^32. Counts forced forward by 2^31 between two
        snapshots were not run.
+   * - E11
+     - The copy of the status word in the pclk domain holds while STATUS.stale is 1. A register file that
+       loads the copy whenever no fresh answer arrives, instead of only at one, returns counts that move
+       inside a stale window. The mutants check of the ECO configuration (build g22 of run r26) left such a
+       mutant alive, and no test read a counter twice inside a stale window.
+     - low
+     - The interface already states the rule (STATUS, stale: the counters keep their last values); the
+       bench did not check it.
+     - bench run ``backpressure``: twelve CTRL writes during a full result hold, each followed by two
+       STALL_COUNT reads that must agree when a later STATUS read is still stale; the load condition
+       inverted for the whole copy fails both seeds. The command's mutant inverts it for the running bit
+       alone, which STATUS reads as 0 while stale, and it still survives (see run r26)
 
 Notes that are not faults
 -------------------------

@@ -253,12 +253,16 @@
  
      // 3-bit streams released in both clk phases. Rings read in alternate cycles, and a read slot lost at a
      // full refill buffer shows as a stall in one of the two phases only.
-@@ -1045,9 +1228,12 @@
+@@ -1045,9 +1228,16 @@
      int widths[4];
      logic [31:0] stalls_before;
      logic [31:0] stalls_after;
 +    longint      hold_start;
 +    longint      held_cycles;
++    logic [31:0] stale_first;
++    logic [31:0] stale_second;
++    logic [31:0] stale_status;
++    int          stale_trials;
      widths = '{2, 3, 4, 8};
  
      // enable before the first vector, then a gap-ridden lane
@@ -266,7 +270,7 @@
      res_mode = 0;
      configure(4, 4096, 1);
      add_job(4, 4096, 1, 2, 0, 0);
-@@ -1056,35 +1242,93 @@
+@@ -1056,35 +1246,113 @@
      repeat (300) @(posedge clk);
      set_offer_limits(UNLIMITED, UNLIMITED);
      set_gaps(0, 30, random_range(0, LANES - 1));
@@ -307,6 +311,26 @@
 +    repeat (500) @(posedge clk);
 +    apb_expect(INPUT_WAIT_ADDRESS, last_inputs);
 +    apb_expect(RESULT_WAIT_ADDRESS, last_results);
++
++    // While STATUS.stale is 1 the counters keep their last values, though STALL_COUNT moves every cycle here.
++    // A CTRL write that keeps the enable sets stale; two STALL_COUNT reads that a later STATUS read still
++    // finds stale must agree.
++    stale_trials = 0;
++    for (int trial = 0; trial < 12; trial++) begin
++      apb_write(CTRL_ADDRESS, 32'd1, 1'b0);
++      apb_read(STALL_COUNT_ADDRESS, stale_first, 1'b0);
++      apb_read(STALL_COUNT_ADDRESS, stale_second, 1'b0);
++      apb_read(STATUS_ADDRESS, stale_status, 1'b0);
++      if (stale_status[3]) begin
++        stale_trials++;
++        if (stale_second != stale_first)
++          report_error($sformatf("STALL_COUNT read %08h then %08h while STATUS was stale", stale_first,
++                                 stale_second));
++      end
++      repeat (20) @(posedge clk);
++    end
++    if (stale_trials == 0)
++      report_error("no STALL_COUNT pair was read while STATUS stayed stale after a CTRL write");
 +
 +    // With the FIFO full and the job unfinished, every cycle is a stall cycle. The two reads see copies whose
 +    // ages differ by a few pclk cycles at most.
@@ -361,7 +385,7 @@
      res_mode = 0;
    endtask
  
-@@ -1340,6 +1584,9 @@
+@@ -1340,6 +1608,9 @@
  
    task automatic test_resets();
      int last_vector;
@@ -371,7 +395,7 @@
      res_mode = 1;
      res_ready_percent = 70;
  
-@@ -1349,11 +1596,36 @@
+@@ -1349,11 +1620,36 @@
      set_offer_limits(UNLIMITED, UNLIMITED);
      enable_job();
      repeat (random_range(300, 600)) @(posedge clk);
@@ -409,7 +433,7 @@
      configure(8, 96, 2);
      add_job(8, 96, 2, 8, 0, 0);
      set_offer_limits(UNLIMITED, UNLIMITED);
-@@ -1366,8 +1638,36 @@
+@@ -1366,8 +1662,36 @@
      wait_results(20000);
      wait_stopped();
      ports_must_be_quiet = 1'b1;
@@ -446,7 +470,7 @@
      // both resets together
      configure(2, 512, 2);
      add_job(2, 512, 2, 4, 0, 0);
-@@ -1375,7 +1675,10 @@
+@@ -1375,7 +1699,10 @@
      enable_job();
      repeat (random_range(100, 900)) @(posedge clk);
      pulse_both_resets(40.0);
@@ -457,7 +481,7 @@
  
      // core reset in each pclk cycle of a status refresh
      res_mode = 0;
-@@ -1390,6 +1693,7 @@
+@@ -1390,6 +1717,7 @@
        wait_status(32'hF, STATUS_RUNNING, 500);
        ready_hold_check = 1'b1;
        finish_job(20000);
@@ -465,7 +489,7 @@
      end
    endtask
  
-@@ -1398,7 +1702,7 @@
+@@ -1398,7 +1726,7 @@
      logic [31:0] stalls;
      logic [11:0] bad_addresses[6];
      int          good_widths[4];
@@ -474,7 +498,7 @@
      good_widths   = '{2, 3, 8, 4};
  
      // reset values
-@@ -1409,6 +1713,8 @@
+@@ -1409,6 +1737,8 @@
      apb_expect(PASSES_ADDRESS, 32'h1);
      apb_expect(PASS_COUNT_ADDRESS, 32'h0);
      apb_expect(STALL_COUNT_ADDRESS, 32'h0);
@@ -483,7 +507,7 @@
      wait_stopped();
  
      // refused accesses
-@@ -1420,7 +1726,11 @@
+@@ -1420,7 +1750,11 @@
      apb_write(STATUS_ADDRESS, 32'hF, 1'b1);
      apb_write(PASS_COUNT_ADDRESS, 32'h5, 1'b1);
      apb_write(STALL_COUNT_ADDRESS, 32'h5, 1'b1);
@@ -495,7 +519,7 @@
      apb_expect(ID_ADDRESS, ID_VALUE);
      apb_expect(PASS_COUNT_ADDRESS, 32'h0);
      apb_expect(STALL_COUNT_ADDRESS, 32'h0);
-@@ -1450,6 +1760,7 @@
+@@ -1450,6 +1784,7 @@
      ports_must_be_quiet = 1'b1;
  
      // counters
@@ -503,7 +527,7 @@
      res_mode = 3;
      configure(4, 256, 3);
      add_job(4, 256, 3, 3, 0, 0);
-@@ -1464,18 +1775,31 @@
+@@ -1464,18 +1799,31 @@
        report_error($sformatf("STALL_COUNT reads %0d after a 1000-cycle result hold", stalls));
      repeat (200) @(posedge clk);
      apb_expect(STALL_COUNT_ADDRESS, stalls);
@@ -535,7 +559,7 @@
      result_check_on  = 1'b0;
      ready_hold_check = 1'b0;
      rst_n = 1'b0;
-@@ -1483,8 +1807,11 @@
+@@ -1483,8 +1831,11 @@
      ports_must_be_quiet = 1'b1;
      repeat (4) @(posedge pclk);
      apb_expect(STATUS_ADDRESS, STATUS_CORE_RESET | STATUS_STALE);
@@ -547,7 +571,7 @@
      apb_write(WIDTH_ADDRESS, 3, 1'b1);
      apb_write(LENGTH_ADDRESS, 64, 1'b1);
      apb_write(PASSES_ADDRESS, 2, 1'b1);
-@@ -1495,6 +1822,8 @@
+@@ -1495,6 +1846,8 @@
      apb_expect(CTRL_ADDRESS, 32'h0);
      apb_expect(ID_ADDRESS, ID_VALUE);
      rst_n = 1'b1;
@@ -556,7 +580,7 @@
      result_check_on = 1'b1;
      wait_stopped();
    endtask
-@@ -1554,6 +1883,20 @@
+@@ -1554,6 +1907,20 @@
      preset_high_edges   = 0;
      apb_end_time        = -1.0;
      apb_wait_allowed    = 1'b0;
