@@ -36,12 +36,13 @@ max = 0
 # Every cell of release 1.1 keeps its place and master, and its clock tree keeps its cells. The ECO removes
 # the gates that drove only the old inputs of the register file's read data and error response (Yosys's
 # numbered gates of u_regs and three of its repair buffers), and the filler and decap cells under the new
-# cells, which the command does not count. The 259 new flops are new sinks on existing leaf nets of the clock
-# tree.
+# cells, which the command does not count. The 259 new flops hang in groups of at most 16 on new buffers
+# (eco_clock_buffer_N), each a sink of the nearest existing leaf, since the new flops as sinks of the leaves
+# themselves broke the clock slew limit in two builds (289 ps and 67 ps at TT).
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs/_*_", "u_regs/place*",
+except = ["u_regs/_*_", "u_regs/place*", "eco_clock_buffer_*",
           "u_ctrl/input_wait_count*", "u_ctrl/result_wait_count*", "u_ctrl/input_cause_q*",
           "u_ctrl/result_cause_q*", "u_ctrl/u_stall_copy/*", "u_regs/copy_input_wait_count_q*",
           "u_regs/copy_result_wait_count_q*", "u_regs/shadow_input_wait_count_q*",

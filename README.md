@@ -22,24 +22,27 @@ targets table below, and `doc/release.rst` lists its views, checksums and known 
 stage by stage, the same database as build f5 of run r22, from which the committed views were written, and
 as run r23's clean build.
 
-**Release 1.2** (stall cause counters, a functional ECO on release 1.1's routed database) is in work and
-not released, so release 1.1 remains the signed-off release. What stands:
+**Release 1.2** (stall cause counters, a functional ECO on release 1.1's routed database) is not
+released, so release 1.1 remains the signed-off release. Its ECO build g25 of run r26 (this commit's
+scripts, in the build folder of run r24, whose base results are byte-equal to r24's) gave `SIGNOFF PASS
+wde_eco: 30 passed; not applicable: antenna, levels, faults, record` with `signoff run
+signoff/wde_eco.toml -j 14 --record`, which wrote its figures to `runs/signoff.csv`. One target stays open:
 
-- Specification: two read-only registers, INPUT_WAIT_COUNT at 0x020 and RESULT_WAIT_COUNT at 0x024, read
-  through shadows that an accepted STALL_COUNT read loads (`doc/interface.rst`, Stall causes; review rows
-  E1 to E10 in `doc/design_review.rst`).
-- `eco/rtl.patch` and `eco/tb.patch` on a copy of the frozen sources (`make eco-sources`). The function
-  checks of `signoff/wde_eco.toml` pass on the copy: lock, design, bench (576 cycles per pass, no stall),
-  coverage (99.4% of lines, 98.9% of branches) and mutants (30 of 30, 19 of 20 in control logic). `make
-  eco-wrap` passes, and `make test-eco-wrap` shows it failing on a saturating count.
-- `make eco` builds the ECO from the routed release 1.1 database (`eco/eco.tcl`). The RTL, constraints and
-  flow scripts of release 1.1 are byte-equal to 1b9cca8's (`git diff --stat 1b9cca8 -- rtl flow
-  constraints` is empty).
-- Build g6 of run r25 (commit 1ced465) routed clean and went through `signoff run signoff/wde_eco.toml`:
-  23 checks passed (equiv, rtl, gatesim, structure, placement, routing, grid, ir, power, goals among them,
-  with cell area 9,560.1 um2 and 60.52 mW), and crossings, frozen, drc, lvs, slack, clocks and electrical
-  failed. The causes, and the fixes made since that have not yet been through a route, are in run r25 and
-  in `signoff/pending`. The project checks of g6 were not run to their end.
+- `make clock-report` gives 72.9 ps of `clk` skew at SS (at most 50), since the new flops are clocked one
+  new buffer after their leaf. The check is open in `signoff/pending` under `clock-report`; every other
+  project check passes on g25 (check-floorplan, check-supply, xcheck, scan-shift, slvt-share,
+  path-classes, cell-split, power-split) and `make views` gives VIEWS PASS.
+- The path classes that start at `stall_q` lost 8.5 to 12.8 ps against r24 (stall_gate, stall_enable,
+  sram_in), because one of the new clock buffers hangs on `stall_q`'s leaf. The job asks every class that
+  the ECO does not touch to stay within 1 ps of r24's; this is not met, and no check holds it.
+- No `make signoff` from a clean checkout and no `--release` run of release 1.2 has been made.
+
+What stands: the specification (`doc/interface.rst`, Stall causes; `doc/spec.rst`, Release 1.2 ECO; review
+rows E1 to E11), `eco/rtl.patch` and `eco/tb.patch` on a copy of the frozen sources (`make eco-sources`),
+`make eco` from the routed release 1.1 database (`eco/eco.tcl`), release 1.2's views under `eco/views/`,
+and `make eco-wrap` with its fault. The RTL, constraints and flow scripts of release 1.1 are byte-equal to
+1b9cca8's (`git diff --stat 1b9cca8 -- rtl flow constraints` is empty). One control mutant of the ECO
+configuration (96, the running bit's copy condition) survives as a listed miss (run r26).
 
 **Release 1.0** at commit fe74e79 stays buildable from its commit, and its entry in `doc/release.rst`
 stays.
@@ -80,28 +83,30 @@ Known limits, in both releases:
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79),
 release 1.1's from run r24 (`make signoff` from a clean checkout of 1b9cca8, the release run at 1b9cca8).
-Sign-off's figures are its own; the rest come from the project's checks on the same build.
+The release 1.2 column is ECO build g25 of run r26 (this commit's scripts, `signoff run --record` and the
+project's checks on that build); release 1.2 is not released. Sign-off's figures are its own; the rest come
+from the project's checks on the same build.
 
-| Target | Required | Release 1.0 (r15) | Release 1.1 (r24) |
-|---|---|---|---|
-| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) |
-| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS |
-| Hold, both modes, SS/TT/FF | met | +4.3 ps | +5.9 ps at FF (SS +8.2, TT +6.0) |
-| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | 19.2 ps of 50 ps (FF) |
-| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 36.6 ps (sign-off 34.9 ps) |
-| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 309.5 ps at SS, slew 41.9 ps |
-| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,643 (SRAM clock buffers included) |
-| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,807 |
-| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,350.8 um2 |
-| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 60.2 mW (estimate) |
-| Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 |
-| SLVT share | at most 28% of cells | 0.40% | 0.10% |
-| Static IR drop per rail | at most 2% | VDD 1.18% | VSS 1.04%, VDD 0.61% |
-| Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um |
-| Layers | signals M1-M7, supplies M8-M9 | met | met |
-| Routing, DRC, LVS | clean | clean | clean |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | 99.4% and 98.9% |
-| Placed cells | about 50,000 planned | 98,986 | 69,474 |
+| Target | Required | Release 1.0 (r15) | Release 1.1 (r24) | Release 1.2 build (r26, g25) |
+|---|---|---|---|---|
+| 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) | 576 cycles, no stall |
+| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS | +15.2 ps at SS; 1.2 at least +8.9 ps |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | +5.9 ps at FF (SS +8.2, TT +6.0) | +5.1 ps at FF (SS +11.2, TT +8.6) |
+| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | 19.2 ps of 50 ps (FF) | 46.2 ps of 50 ps (SS) |
+| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 36.6 ps (sign-off 34.9 ps) | **72.9 ps, open** (sign-off 65.5 ps) |
+| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 309.5 ps at SS, slew 41.9 ps | mean 311.9 ps at SS, slew 41.9 ps |
+| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,643 (SRAM clock buffers included) | 1,664 (21 ECO clock buffers) |
+| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,807 | 3,840 |
+| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,350.8 um2 | 9,564.2 um2 |
+| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 60.2 mW (estimate) | 60.35 mW (estimate) |
+| Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 | 29,994 um2 (unchanged) |
+| SLVT share | at most 28% of cells | 0.40% | 0.10% | 0.11% |
+| Static IR drop per rail | at most 2% | VDD 1.18% | VSS 1.04%, VDD 0.61% | VSS 1.03%, VDD 0.61% |
+| Outline | 1.5:1, long side N-S, 52% start | core 145.584 x 218.160 um | core 139.536 x 209.520 um | unchanged |
+| Layers | signals M1-M7, supplies M8-M9 | met | met | met |
+| Routing, DRC, LVS | clean | clean | clean | clean |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% (patched copy) |
+| Placed cells | about 50,000 planned | 98,986 | 69,474 | 71,086 |
 
 ## Use
 
