@@ -118,9 +118,10 @@ and GDS. ``make eco-stall``::
     STALL before: stall_q drives 4 pins (...), worst setup slack from it 27.99 ps at SS, to u_ctrl/stall_count[30]$_SDFF_PP0_/D
     STALL after: stall_q drives 4 pins (...), worst setup slack from it 15.16 ps at SS, to u_ctrl/stall_count[30]$_SDFF_PP0_/D
 
-``stall_q`` keeps its four loads (review row E3). Its launch is later, since ``eco_clock_buffer_1`` (one new
-flop) is a sink of ``clknet_leaf_134_clk_regs``, ``stall_q``'s leaf, so the classes from ``stall_q`` lost 8.5
-to 12.8 ps (table below).
+``stall_q`` keeps its four loads (review row E3), but the classes from ``stall_q`` lost 8.5 to 12.8 ps
+(table below). ``eco_clock_buffer_1`` (one new flop) is a sink of ``stall_q``'s leaf,
+``clknet_leaf_134_clk_regs``; build g26 moved no buffer off that leaf and kept the same loss, and the cause
+was not found in this run.
 
 ``make views`` (ECO variables) gave ``VIEWS PASS``, and ``make update-views`` wrote ``eco/views/``; the pin
 table of the integration notes did not change. With every pending row of the ECO removed and a row for the
@@ -175,7 +176,7 @@ Class         r24 (ps)  g25 (ps)  Note
 ingress       50.8      51.9
 broadcast     15.7      16.2
 aligner       568.2     568.1
-stall_gate    231.7     222.9     from ``stall_q``, whose leaf took a new buffer
+stall_gate    231.7     222.9     from ``stall_q``, cause not found
 stall_enable  28.0      15.2      the same
 fp_loop       16.9      16.9
 sram_in       264.6     256.1     the same
@@ -189,10 +190,23 @@ hold_shift    5.9       5.1
 
 The job asks each class that the ECO does not touch to stay within 1 ps of r24's. The classes from
 ``stall_q`` miss that by 7.5 to 11.8 ps, and ingress and result_ports moved by 1.1 and 1.2 ps the other
-way. Next: no new clock buffer on leaves that clock ``stall_q`` or other flops of the classes, and a
-clock for the new flops that arrives no later than the latest original sink, for the skew.
+way. The cause is not yet known (build g26 below rules out the new buffer on ``stall_q``'s leaf).
 
 The routed picture of g25 is ``runs/eco_routed.png``.
+
+Build g26 (not committed)
+-------------------------
+
+g26 chose each group's leaf among those within 20 um of the nearest by the rising clock's arrival at the
+leaf, the earliest first, counting 1 ps a micron, and skipped leaves whose flops had less than 40 ps of setup
+slack at D or QN (the group beside ``stall_q`` found none, and took the leaf with the most slack,
+``stall_q``'s own). Routed and run through the same steps, it gave ``SIGNOFF FAIL wde_eco (not signed off):
+29 passed; failed: slack``: setup -20.5 ps at SS from ``u_ctrl/input_wait_count[0]`` to
+``input_wait_count[30]``, whose bits now sat on leaves of different latency, and hold -8.0 ps at FF on the
+scan hop from ``u_act/read_q[22]`` into ``u_status/status_word[76]``. Its clock report gave 65.4 ps of skew
+(sign-off 58.1 ps), still over 50, and ``stall_q``'s worst slack was 15.32 ps, as in g25, so the loss in the
+classes from ``stall_q`` does not come from the new buffer on its leaf. The script went back to g25's form;
+the attempt counts as the second of the three that a missed target needs.
 
 A surviving mutant
 ------------------

@@ -33,8 +33,10 @@ signoff/wde_eco.toml -j 14 --record`, which wrote its figures to `runs/signoff.c
   project check passes on g25 (check-floorplan, check-supply, xcheck, scan-shift, slvt-share,
   path-classes, cell-split, power-split) and `make views` gives VIEWS PASS.
 - The path classes that start at `stall_q` lost 8.5 to 12.8 ps against r24 (stall_gate, stall_enable,
-  sram_in), because one of the new clock buffers hangs on `stall_q`'s leaf. The job asks every class that
-  the ECO does not touch to stay within 1 ps of r24's; this is not met, and no check holds it.
+  sram_in); the cause is not yet known. The job asks every class that the ECO does not touch to stay within
+  1 ps of r24's; this is not met, and no check holds it.
+- A second attempt at the skew (build g26, leaves chosen by their clock arrival, not committed) reached
+  65.4 ps but missed setup by 20.5 ps and hold by 8.0 ps (run r26).
 - No `make signoff` from a clean checkout and no `--release` run of release 1.2 has been made.
 
 What stands: the specification (`doc/interface.rst`, Stall causes; `doc/spec.rst`, Release 1.2 ECO; review
