@@ -236,3 +236,11 @@ Other changes
   it, and an edit made during build g18 broke that run (``can't read "report_dirn"``).
 * The cell classes name the new enable buffers (``eco_enable_buffer_root``, ``eco_enable_buffer_N``) as ECO
   logic.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 9c483f7, with an empty build folder and HOME, ran ``make ci`` to its
+end in 12 min 40 s: the function checks of both configurations (``wde_eco``: design, bench 16 of 16,
+coverage, mutants passed, with the new stale-window check), ``WRAP PASS`` and the wrap check's fault, the
+placement and its checks, and the early sign-off (``SIGNOFF PARTIAL wde: 4 passed``).
