@@ -23,3 +23,10 @@ if {$path eq ""} {
 puts [format "STALL %s: stall_q drives %d pins (%s), worst setup slack from it %.2f ps at SS, to %s" \
     $::env(STALL_LABEL) [llength $loads] [join [lsort [lmap load $loads {get_full_name $load}]] " "] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+
+# The path itself, with the clock's own part, and the output net's load, so that a change in the slack can be
+# placed in the launch clock, the output wire or the capture clock.
+report_checks -from $pin -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_net -corner slow -digits 2 [get_full_name $net]
+puts [format "STALL %s: stall_q clock arrival %.1f ps at SS" $::env(STALL_LABEL) \
+    [get_property [get_pins "[get_full_name $flop]/CLK"] arrival_max_rise]]

@@ -26,18 +26,25 @@ as run r23's clean build.
 released, so release 1.1 remains the signed-off release. Its ECO build g25 of run r26 (this commit's
 scripts, in the build folder of run r24, whose base results are byte-equal to r24's) gave `SIGNOFF PASS
 wde_eco: 30 passed; not applicable: antenna, levels, faults, record` with `signoff run
-signoff/wde_eco.toml -j 14 --record`, which wrote its figures to `runs/signoff.csv`. One target stays open:
+signoff/wde_eco.toml -j 14 --record`, which wrote its figures to `runs/signoff.csv`, and every project
+check but one passes on it. Two targets of the job stay open in `signoff/pending`, each with its best
+figure and cause:
 
 - `make clock-report` gives 72.9 ps of `clk` skew at SS (at most 50), since the new flops are clocked one
-  new buffer after their leaf. The check is open in `signoff/pending` under `clock-report`; every other
-  project check passes on g25 (check-floorplan, check-supply, xcheck, scan-shift, slvt-share,
-  path-classes, cell-split, power-split) and `make views` gives VIEWS PASS.
-- The path classes that start at `stall_q` lost 8.5 to 12.8 ps against r24 (stall_gate, stall_enable,
-  sram_in); the cause is not yet known. The job asks every class that the ECO does not touch to stay within
-  1 ps of r24's; this is not met, and no check holds it.
-- A second attempt at the skew (build g26, leaves chosen by their clock arrival, not committed) reached
-  65.4 ps but missed setup by 20.5 ps and hold by 8.0 ps (run r26).
-- No `make signoff` from a clean checkout and no `--release` run of release 1.2 has been made.
+  new buffer after their leaf. Three further attempts missed it, each also breaking items that g25 passes:
+  leaves of earliest arrival (g26, run r26) 65.4 ps with setup and hold misses; a buffer for each register
+  on a net of the tree (g33, run r27) 64.5 ps with a 68.9 ps hold miss and 86.6 ps of clock slew; one
+  branch for all 131 new flops on a level-1 net of the tree (g38, run r27) 62.9 ps with setup and hold
+  misses of 5.2 and 9.7 ps, since every tree net that gains a pin is routed again and moves the sinks below
+  it.
+- The path classes that start at `stall_q` lost 8.5 to 12.8 ps against r24 in g25 (stall_gate,
+  stall_enable, sram_in), where the job asks every class that the ECO does not touch to stay within 1 ps.
+  In builds g33 and g38 (run r27) the cause was seen: a clock net above `stall_q` that gains a pin for a
+  new clock buffer is routed again, and `stall_q`'s clock comes later; in g25 a new buffer was a sink of
+  `stall_q`'s own leaf. `make path-classes` reports the classes but does not hold them
+  to r24's.
+- No `make signoff` from a clean checkout and no `--release` run of release 1.2 has been made, since no
+  build met every target.
 
 What stands: the specification (`doc/interface.rst`, Stall causes; `doc/spec.rst`, Release 1.2 ECO; review
 rows E1 to E11), `eco/rtl.patch` and `eco/tb.patch` on a copy of the frozen sources (`make eco-sources`),
