@@ -405,9 +405,14 @@ applies to a copy of the sources, and ``make eco`` then works in a flow variant 
   original cell locked, and the detailed placer legalizes them into free sites with a free site on either
   side, every original cell again locked.
 * Each new flop becomes a scan flop and is stitched onto the shortest chain of its own clock. The new flops
-  of one clock signature (port and clock gates) are grouped by 20 um squares, at most 16 to a group, and
-  each group is clocked by a new buffer that is a sink of the nearest leaf net of that signature, so that
-  each leaf gains one pin a group and the new flops' clock comes one buffer after their leaf's. The
+  of the core clock are grouped by register (32 at most; registers of fewer than 8 new flops by 20 um
+  squares), and each 16 of a group share a new BUFx6f in their middle. Those buffers hang on one new trunk
+  net, driven by a new BUFx16f in their middle, which a chain of new BUFx12f feeds from the clock's root
+  net (the deepest net of the tree that lies above every original flop and drives one buffer alone), so
+  that no other net of the tree gains a pin and the original flops keep their skew. The chain's length is
+  set by timing the branch on the placement estimate (clock wires on M5), aimed 20 ps after the middle of
+  the original flops' arrivals at SS, since that estimate read a long branch about 20 ps slow. The ``pclk`` flops, whose skew has no limit, are grouped by 20 um squares, at most 16 to a group, and
+  each group is clocked by a new buffer that is a sink of the nearest ``pclk`` leaf. The
   ``clk`` flops are shared out over the fifteen ``clk`` chains in stripes from west to east, the ``pclk``
   flops all join the one ``pclk`` chain, and the chain table is traced again from the scan inputs.
 * The new flops take the scan enable from a branch of their own: one buffer on the net with the most setup
@@ -428,5 +433,5 @@ applies to a copy of the sources, and ``make eco`` then works in a flow variant 
 The ECO has its own sign-off configuration, ``signoff/wde_eco.toml``, with the same locked limits, release
 1.1's goals, ``cells_moved`` held to 0 and a ``[frozen]`` table against the routed release 1.1 database.
 Its first routed build (run r25) missed setup on the cause counts, which the ECO had spread over the die;
-run r26 gives the placement, scan enable, clock and fill steps above, and its build g25 passes that
-configuration's sign-off, with the clock skew of ``make clock-report`` still over its limit.
+run r26 gives the placement, scan enable and fill steps above, and run r27 the clock step, whose build g40
+passes that configuration's sign-off and the clock skew of ``make clock-report``.

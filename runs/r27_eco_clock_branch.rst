@@ -4,12 +4,13 @@ r27: release 1.2 ECO, the core clock of the new flops
 Run r26 left one target of release 1.2 open: ``make clock-report`` gave 72.9 ps of ``clk`` skew at SS
 (at most 50) on build g25, whose 131 new flops of the core clock hang in groups on new buffers that are
 sinks of the nearest leaves, one buffer after their leaf. Build g26 (leaves of earliest arrival) was the
-second attempt. This run made the third and a fourth: builds g33 and g38, each routed and checked, with
-placement studies between them. Both missed the skew, and each broke other items that g25 passes, so
-``eco/eco.tcl`` stays at g25's form, the clock-report row stays in ``signoff/pending`` with the
-attempts, a row for the classes that start at ``stall_q`` joins it, and release 1.1 remains the signed-off
-release. No clean ``make signoff`` and no ``--release``
-run of release 1.2 was made.
+second attempt. This run made three more, each routed and checked, with placement studies between them:
+g33 and g38 missed the skew and broke other items that g25 passes; g40, which feeds the new flops from the
+clock's root through a chain of buffers, meets it (36.0 ps), passes ``signoff run
+signoff/wde_eco.toml`` (SIGNOFF PASS, 30 passed, ``--record``) and every project check, and misses the
+job's setup target (+4.7 ps at SS, at least +8.9). ``eco/eco.tcl`` now has g40's form; the setup target and
+the path classes that moved stay in ``signoff/pending``, and release 1.1 remains the signed-off release. No
+clean ``make signoff`` and no ``--release`` run of release 1.2 was made.
 
 Build folder
 ------------
@@ -21,7 +22,9 @@ minutes (synthesis to the final report). The RTL, constraints and flow scripts a
 ran with ``ECO_STOP = placement`` (the script's own timing after legalization, three to five minutes) or in
 full (``make -o final eco NUM_CORES=14``, 25 minutes, then the views, ``signoff run
 signoff/wde_eco.toml -j 14`` and the project checks on the ECO variables). Their databases are in the
-uncommitted build folder; their scripts are not committed.
+uncommitted build folder. g40's script is this record's ``eco/eco.tcl``, whose comments were then rewritten
+and whose tap-choosing procedure, which g40 no longer called, was taken out; the other builds' scripts are
+not committed.
 
 ``make eco-stall`` now also prints the path from ``stall_q`` with its clock expanded and ``stall_q``'s
 clock arrival, which is how the causes below were found.
@@ -52,6 +55,10 @@ g36, g37    one trunk (BUFx16f) for all 131 flops beside     placement (g37): +1
             the pin that it takes on the tree, a BUFx6f      clock slew 41.8 ps (SS), new flops 316.5 to 348.1 ps
             for each 16 flops in their middle                (estimate)
 g38         g37's script, routed                             routed: SIGNOFF FAIL (slack); skew 62.9 ps
+g39         g37's branch fed from the clock's root net       placement: +10.41 ps setup, +4.51 ps hold, clock
+            through a chain of BUFx12f, its length set by    slew 37.5 ps (SS), new flops 350.1 to 364.0 ps
+            timing (seven)                                   (estimate, aimed 20 ps late)
+g40         g39's script, routed                             routed: SIGNOFF PASS; skew 36.0 ps; setup +4.7 ps
 ==========  ===============================================  =====================================================
 
 Build g33: a buffer per register on the tree
@@ -127,6 +134,51 @@ Causes:
   trunk, so the count's own carry path missed setup by 5.2 ps; the scan hops out of the new status flops
   missed hold by up to 9.7 ps at SS, as the repair had seen the branch late.
 
+Build g40: a branch from the clock's root
+-----------------------------------------
+
+g38 showed that a tree net that gains a pin is routed again and can reach its loads at other times. g39 and
+g40 keep g37's branch (a BUFx16f trunk, now in the middle of the eleven BUFx6f, each in the middle of at most
+16 new flops) and feed it from the clock's root: the deepest net of the tree that lies above every original
+flop of ``clk`` and drives one buffer alone (``clk_regs``, into ``clkbuf_0_clk_regs``). That net gains one
+pin and is routed again, but its one load moves every original sink alike. A chain of BUFx12f beside that
+load makes up the delay: four at first, timed at 297.4 to 310.2 ps (17.1 ps a stage), then seven, aimed
+20 ps after the target of 330.8 ps since g38's branch routed about 20 ps faster than its estimate on M5,
+timed at 347.5 to 360.4 ps. ``make -o final eco NUM_CORES=14``: 1,817 new cells, 230 removed, 2,092 nets
+routed again, the route clean after its first attempt (43 minutes in all, against 29 for g33).
+
+``signoff run signoff/wde_eco.toml -j 14 --record``::
+
+    SIGNOFF PASS wde_eco: 30 passed; not applicable: antenna, levels, faults, record
+    figures: bench_pass_cycles=576 bench_stall_cycles=0 synth_cells=66893 die_area_um2=29994
+    core_area_um2=29236 cell_area_um2=9563.8 wire_length_um=3.566e+05 power_mw=60.403 period_ns=1
+    setup_slack_ns=0.004749 hold_slack_ns=0.004947 timed_endpoints=35498 exceptions=10
+    excepted_endpoints=644 max_delays_ns=1.5
+
+``[frozen]`` against release 1.1's routed database: 1,817 cells added, 230 removed, 0 resized, 0 moved,
+2,590 nets rerouted, nothing outside the list. Sign-off's clock skew 41.4 ps, port-register skew at most
+21.1 ps for ``clk`` (FF), clock slew 41.9 ps at TT, IR drop VSS 1.03% and VDD 0.61%. Hold: SS +8.2, TT
++4.9, FF +5.0 ps. The mutants check passed with survivor 96, as in run r26.
+
+Every project check on the ECO variables passed: check-floorplan, check-supply, xcheck, scan-shift (16
+chains), slvt-share (0.11%), clock-report (36.0 ps: 318.0 to 354.0 ps at SS), path-classes, cell-split
+(3,815 hold buffers of at most 4,000, 1,672 clock buffers) and power-split (60.21 mW); ``make views`` gave
+VIEWS PASS, and ``make update-views`` wrote ``eco/views/`` and the chain table of the integration notes.
+``make eco-stall``::
+
+    STALL after: ... worst setup slack from it 18.87 ps at SS, to u_ctrl/stall_count[30]$_SDFF_PP0_/D
+    STALL after: stall_q clock arrival 341.1 ps at SS
+
+Setup: the worst path is ``input_wait_count``'s own carry path, from bit 0 (behind ``eco_clock_buffer_5``)
+to bit 30 (behind ``eco_clock_buffer_6``): the two BUFx6f, 38.1 ps late at launch and 31.7 ps early at
+capture, lie below the common point of the clock paths, so the count loses those 6.4 ps, and slack is +4.7
+ps at SS where the job asks +8.9. The grouping splits each 32-bit register into two halves of 16 on two
+buffers; a count whole on one buffer (a BUFx12f in its middle, as g33 had, there beside its tap) is the next
+build, which did not fit in this run.
+
+The original flops came 3.6 to 4.2 ps later than in release 1.1 (313.8 to 350.4 ps before, 318.0 to 354.0
+after), and ``stall_q`` 6.6 ps later.
+
 The classes from ``stall_q``
 ----------------------------
 
@@ -140,25 +192,25 @@ sinks move. In g25 the new buffer ``eco_clock_buffer_1`` was a sink of ``stall_q
 buffer, to show that the buffer was not the cause, which it does not show. g25's database is no longer at
 hand, so its launch clock was not read; the mechanism seen in g33 and g38 is the likely one.
 
-Worst slack by path class (``make path-classes``), g33 and g38 against run r24:
+Worst slack by path class (``make path-classes``), g33, g38 and g40 against run r24:
 
-============  ========  ========  ========
-Class         r24 (ps)  g33 (ps)  g38 (ps)
-============  ========  ========  ========
-ingress       50.8      49.8      51.8
-broadcast     15.7      15.6      16.2
-aligner       568.2     568.3     568.0
-stall_gate    231.7     225.0     218.2
-stall_enable  28.0      22.3      14.1
-fp_loop       16.9      16.9      16.9
-sram_in       264.6     258.1     251.1
-sram_out      529.4     529.3     529.4
-weight_ports  126.5     125.1     131.3
-result_ports  118.2     117.3     119.3
-apb           5296.9    5304.9    5313.8
-hold_func     5.9       -68.9     -0.9
-hold_shift    5.9       -68.9     -0.9
-============  ========  ========  ========
+============  ========  ========  ========  ========
+Class         r24 (ps)  g33 (ps)  g38 (ps)  g40 (ps)
+============  ========  ========  ========  ========
+ingress       50.8      49.8      51.8      51.3
+broadcast     15.7      15.6      16.2      16.2
+aligner       568.2     568.3     568.0     568.1
+stall_gate    231.7     225.0     218.2     225.6
+stall_enable  28.0      22.3      14.1      18.9
+fp_loop       16.9      16.9      16.9      16.9
+sram_in       264.6     258.1     251.1     261.2
+sram_out      529.4     529.3     529.4     526.8
+weight_ports  126.5     125.1     131.3     126.8
+result_ports  118.2     117.3     119.3     117.0
+apb           5296.9    5304.9    5313.8    5314.3
+hold_func     5.9       -68.9     -0.9      5.0
+hold_shift    5.9       -68.9     -0.9      5.0
+============  ========  ========  ========  ========
 
 The hold rows are the fast corner's; g38's worst hold at SS, -9.7 ps, is a scan hop out of a new status
 flop.
@@ -166,12 +218,11 @@ flop.
 What is left
 ------------
 
-Near the control logic, where the new flops are, the tree has few nets that arrive early enough and none
-with spare drive, and every net that gains a pin is routed again and moves the sinks below it. A further
-attempt would need a branch that no tree net below the clock's input feeds: from the root net, through a
-chain of buffers of the tree's own kind matched to about 230 ps, to a trunk at the new flops. That was not
-tried. The script's timing would also have to allow for the estimate on M5 reading a long new trunk about
-20 ps slow.
+* Setup at SS (+4.7 ps against the job's +8.9): each count whole on one buffer.
+* The classes outside 1 ps of r24 in g40: stall_gate, stall_enable, sram_in, sram_out and result_ports. The
+  branch's root net and the scan enable's tree each gain a pin and are routed again; ``stall_q``'s clock
+  came 6.6 ps later, the other original flops 3.6 to 4.2 ps later.
+* A clean ``make signoff`` and the ``--release`` runs.
 
-The committed script, views, sign-off figures (``runs/signoff.csv``) and README figures are g25's, from run
-r26; g25's figures were not rebuilt on this machine.
+The committed script, views, sign-off figures (``runs/signoff.csv``), integration notes' chain table,
+routed picture (``runs/eco_routed.png``) and README figures are g40's.

@@ -33,4 +33,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r24", "1b9cca8", "release 1.1: make signoff, clean checkout; --release at 1b9cca8 (SIGNOFF PASS)", "+15.7 (sign-off)", "0", "+5.86 (sign-off, FF)", "0", "0 (sign-off)", "9,351", "r24_release_1_1.rst"
    "r25", "1ced465 (g6); 08ed3ae and later (g7 to g9, stopped)", "release 1.2 ECO on r24's database: make eco, signoff run signoff/wde_eco.toml (SIGNOFF FAIL, 23 passed)", "-206.8 (sign-off, g6)", "-1,390 (sign-off, g6)", "-42.8 (sign-off, FF, g6)", "0", "22 (sign-off, g6)", "9,560", "r25_eco_builds.rst"
    "r26", "this record's commit (g25; g10 to g24 scratch)", "release 1.2 ECO: make eco on r24's database, views, signoff run signoff/wde_eco.toml --record (SIGNOFF PASS, 30 passed), project checks (clock-report skew 72.9 ps, open)", "+15.2 (sign-off)", "0", "+5.1 (sign-off, FF)", "0", "0 (sign-off)", "9,564", "r26_eco_closure.rst"
-   "r27", "1d19334 with ECO clock changes (scratch; g33, g38 routed; g27 to g37 placement only)", "release 1.2 ECO clock attempts: make eco, signoff run signoff/wde_eco.toml (g33 SIGNOFF FAIL, 28 passed; g38 SIGNOFF FAIL, 29 passed), clock-report (g33 64.5 ps, g38 62.9 ps)", "+11.1 (sign-off, g33); -5.2 (sign-off, g38)", "0 (g33)", "-68.9 (sign-off, FF, g33); -9.7 (sign-off, SS, g38)", "0", "0 (router)", "9,562", "r27_eco_clock_branch.rst"
+   "r27", "this record's commit (g40; g33, g38 routed and g27 to g39 placement only, scratch)", "release 1.2 ECO clock: make eco, views, signoff run signoff/wde_eco.toml (g33 FAIL, g38 FAIL, g40 SIGNOFF PASS 30 passed, --record), project checks (clock-report g33 64.5, g38 62.9, g40 36.0 ps)", "+4.7 (sign-off, g40)", "0", "+4.9 (sign-off, TT, g40)", "0", "0 (sign-off)", "9,564", "r27_eco_clock_branch.rst"

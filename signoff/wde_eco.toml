@@ -37,8 +37,10 @@ max = 0
 # the gates that drove only the old inputs of the register file's read data and error response (Yosys's
 # numbered gates of u_regs and three of its repair buffers), and the filler and decap cells under the new
 # cells, which the command does not count. The 259 new flops hang in groups of at most 16 on new buffers
-# (eco_clock_buffer_N), each a sink of the nearest existing leaf, since the new flops as sinks of the leaves
-# themselves broke the clock slew limit in two builds (289 ps and 67 ps at TT).
+# (eco_clock_buffer_N), since the new flops as sinks of the leaves themselves broke the clock slew limit in
+# two builds (289 ps and 67 ps at TT): those of clk on one new branch, fed through a chain of new buffers
+# from the one net of the tree above every original flop that drives one buffer alone, and those of pclk on
+# buffers that are sinks of the nearest leaf. Those nets gain a pin each and are routed again.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

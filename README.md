@@ -23,26 +23,23 @@ stage by stage, the same database as build f5 of run r22, from which the committ
 as run r23's clean build.
 
 **Release 1.2** (stall cause counters, a functional ECO on release 1.1's routed database) is not
-released, so release 1.1 remains the signed-off release. Its ECO build g25 of run r26 (this commit's
-scripts, in the build folder of run r24, whose base results are byte-equal to r24's) gave `SIGNOFF PASS
+released, so release 1.1 remains the signed-off release. Its ECO build g40 of run r27 (this commit's
+scripts, on a base rebuilt from release 1.1's RTL, constraints and flow scripts) gave `SIGNOFF PASS
 wde_eco: 30 passed; not applicable: antenna, levels, faults, record` with `signoff run
 signoff/wde_eco.toml -j 14 --record`, which wrote its figures to `runs/signoff.csv`, and every project
-check but one passes on it. Two targets of the job stay open in `signoff/pending`, each with its best
-figure and cause:
+check passes on it, `make clock-report` with 36.0 ps of `clk` skew at SS. The new flops of the core clock
+now hang on a branch of their own, fed from the clock's root through a chain of buffers, so that no other
+net of the tree gains a pin. Two targets of the job stay open in `signoff/pending`, each with its figure and
+cause:
 
-- `make clock-report` gives 72.9 ps of `clk` skew at SS (at most 50), since the new flops are clocked one
-  new buffer after their leaf. Three further attempts missed it, each also breaking items that g25 passes:
-  leaves of earliest arrival (g26, run r26) 65.4 ps with setup and hold misses; a buffer for each register
-  on a net of the tree (g33, run r27) 64.5 ps with a 68.9 ps hold miss and 86.6 ps of clock slew; one
-  branch for all 131 new flops on a level-1 net of the tree (g38, run r27) 62.9 ps with setup and hold
-  misses of 5.2 and 9.7 ps, since every tree net that gains a pin is routed again and moves the sinks below
-  it.
-- The path classes that start at `stall_q` lost 8.5 to 12.8 ps against r24 in g25 (stall_gate,
-  stall_enable, sram_in), where the job asks every class that the ECO does not touch to stay within 1 ps.
-  In builds g33 and g38 (run r27) the cause was seen: a clock net above `stall_q` that gains a pin for a
-  new clock buffer is routed again, and `stall_q`'s clock comes later; in g25 a new buffer was a sink of
-  `stall_q`'s own leaf. `make path-classes` reports the classes but does not hold them
-  to r24's.
+- Setup at SS is +4.7 ps, where the job asks at least +8.9 ps: the bits of `input_wait_count` sit behind
+  two of the branch's buffers, and the count's carry path from bit 0 to bit 30 gets 6.4 ps less clock than
+  it would behind one. The skew took five builds (g25, g26, g33, g38 and g40, runs r26 and r27); the count
+  on one buffer of its own is the next build.
+- The path classes that start at `stall_q` lose slack against r24 (stall_enable 28.0 to 18.9 ps in g40),
+  where the job asks every class that the ECO does not touch to stay within 1 ps. Every tree net that gains
+  a pin is routed again, and `stall_q`'s clock comes later (334.5 to 341.1 ps in g40). `make path-classes`
+  reports the classes but does not hold them to r24's.
 - No `make signoff` from a clean checkout and no `--release` run of release 1.2 has been made, since no
   build met every target.
 
@@ -92,22 +89,22 @@ Known limits, in both releases:
 
 Release 1.0's figures come from run r15 (`make signoff` from a clean checkout, the release run at fe74e79),
 release 1.1's from run r24 (`make signoff` from a clean checkout of 1b9cca8, the release run at 1b9cca8).
-The release 1.2 column is ECO build g25 of run r26 (this commit's scripts, `signoff run --record` and the
+The release 1.2 column is ECO build g40 of run r27 (this commit's scripts, `signoff run --record` and the
 project's checks on that build); release 1.2 is not released. Sign-off's figures are its own; the rest come
 from the project's checks on the same build.
 
-| Target | Required | Release 1.0 (r15) | Release 1.1 (r24) | Release 1.2 build (r26, g25) |
+| Target | Required | Release 1.0 (r15) | Release 1.1 (r24) | Release 1.2 build (r27, g40) |
 |---|---|---|---|---|
 | 4-bit pass at LENGTH 4,096 | 576 cycles, no stall lost | 576 cycles, no stall | 576 cycles, no stall (RTL unchanged) | 576 cycles, no stall |
-| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS | +15.2 ps at SS; 1.2 at least +8.9 ps |
-| Hold, both modes, SS/TT/FF | met | +4.3 ps | +5.9 ps at FF (SS +8.2, TT +6.0) | +5.1 ps at FF (SS +11.2, TT +8.6) |
-| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | 19.2 ps of 50 ps (FF) | 46.2 ps of 50 ps (SS) |
-| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 36.6 ps (sign-off 34.9 ps) | **72.9 ps, open** (sign-off 65.5 ps) |
-| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 309.5 ps at SS, slew 41.9 ps | mean 311.9 ps at SS, slew 41.9 ps |
-| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,643 (SRAM clock buffers included) | 1,664 (21 ECO clock buffers) |
-| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,807 | 3,840 |
-| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,350.8 um2 | 9,564.2 um2 |
-| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 60.2 mW (estimate) | 60.35 mW (estimate) |
+| Setup, both modes, SS/TT/FF | met, 1.1 at least +8.9 ps | +8.9 ps | +15.7 ps at SS | **+4.7 ps at SS, open** (1.2 at least +8.9 ps) |
+| Hold, both modes, SS/TT/FF | met | +4.3 ps | +5.9 ps at FF (SS +8.2, TT +6.0) | +5.0 ps at FF (SS +8.2, TT +4.9) |
+| Port budgets and port-register skew | sign-off `clocks` | 45.4 ps of 50 ps | 19.2 ps of 50 ps (FF) | 21.1 ps of 50 ps (FF) |
+| Clock skew at SS in func | `make clock-report`, 1.1 at most 50 ps | 104.1 ps (sign-off 97.1 ps) | 36.6 ps (sign-off 34.9 ps) | 36.0 ps (sign-off 41.4 ps) |
+| Clock insertion, slew | sign-off `clocks` | mean 292 ps at SS, slew 48.1 ps | mean 309.5 ps at SS, slew 41.9 ps | mean 312.1 ps at SS, slew 41.9 ps |
+| Clock buffers | 1.1 fewer than 1.0 | 1,657 | 1,643 (SRAM clock buffers included) | 1,672 (29 ECO clock buffers) |
+| Hold buffers | 1.1 at most 4,000 (`make cell-split`) | 16,914 | 3,807 | 3,815 |
+| Standard-cell area | 1.1 at most 10,500 um2 | 11,709.2 um2 | 9,350.8 um2 | 9,563.8 um2 |
+| Power at SS, workload | 1.1 at most 61.0 mW | 63.5 mW (estimate) | 60.2 mW (estimate) | 60.40 mW (estimate) |
 | Die | 1.1 at most 32,551 um2 | 32,551 um2 | 29,994 um2 | 29,994 um2 (unchanged) |
 | SLVT share | at most 28% of cells | 0.40% | 0.10% | 0.11% |
 | Static IR drop per rail | at most 2% | VDD 1.18% | VSS 1.04%, VDD 0.61% | VSS 1.03%, VDD 0.61% |
@@ -115,7 +112,7 @@ from the project's checks on the same build.
 | Layers | signals M1-M7, supplies M8-M9 | met | met | met |
 | Routing, DRC, LVS | clean | clean | clean | clean |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% (patched copy) |
-| Placed cells | about 50,000 planned | 98,986 | 69,474 | 71,086 |
+| Placed cells | about 50,000 planned | 98,986 | 69,474 | 71,061 |
 
 ## Use
 
