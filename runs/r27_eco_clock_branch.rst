@@ -226,3 +226,11 @@ What is left
 
 The committed script, views, sign-off figures (``runs/signoff.csv``), integration notes' chain table,
 routed picture (``runs/eco_routed.png``) and README figures are g40's.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 4ab05e3, with an empty build folder and HOME, ran ``make ci`` to its
+end in 15 minutes: the function checks of both configurations (``SIGNOFF PARTIAL wde_eco: 4 passed``, design,
+bench, coverage and mutants), ``WRAP PASS`` and the wrap check's fault, the placement and its checks, and the
+early sign-off (``SIGNOFF PARTIAL wde: 4 passed``).
