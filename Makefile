@@ -168,7 +168,8 @@ views: $(if $(filter $(FLOW_RESULTS),$(RESULTS)),final)
 # order (scripts/lib_order), since the writer orders the two clocks' arcs of rst_n differently from one
 # session to the next (run r23).
 # The project's SDC of each mode measures the clock arrivals that its port delays count from, and
-# views_sdc.tcl writes them into a plain SDC. A fresh session on the plain SDC must give the same port slacks.
+# views_sdc.tcl writes them into a plain SDC, with the objects of filtered queries named from the database.
+# A fresh session on the plain SDC must give the same port slacks.
 	for pair in slow:ss fast:ff; do \
 	  corner=$${pair%%:*}; view=$${pair#*:}; \
 	  $(ORFS) run RUN_SCRIPT=scripts/views_extract.tcl RUN_LOG_NAME_STEM=views_extract_$$view \
@@ -180,10 +181,14 @@ views: $(if $(filter $(FLOW_RESULTS),$(RESULTS)),final)
 	    $(ORFS) run RUN_SCRIPT=scripts/views_ports.tcl RUN_LOG_NAME_STEM=views_project_$$name \
 	      VIEWS_CORNER=$$corner VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS))/wde_$$view.spef \
 	      VIEWS_SDC=constraints/wde_$$mode.sdc VIEWS_ARRIVAL=$(abspath $(VIEWS_LOGS))/arrival_$$name.txt \
+	      VIEWS_LIBRARIES=$(abspath $(VIEWS_LOGS))/libraries_$$view.txt \
 	      VIEWS_SLACKS=$(abspath $(VIEWS_LOGS))/slacks_project_$$name.txt > $(VIEWS_LOGS)/project_$$name.log 2>&1 \
 	      || { grep -v STA-1212 $(VIEWS_LOGS)/project_$$name.log | tail -20; exit 1; }; \
-	    tclsh scripts/views_sdc.tcl constraints/wde_$$mode.sdc $(VIEWS_LOGS)/arrival_$$name.txt $$view \
-	      $(VIEWS)/wde_$$name.sdc || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$name \
+	      VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SDC=constraints/wde_$$mode.sdc \
+	      VIEWS_ARRIVAL=$(abspath $(VIEWS_LOGS))/arrival_$$name.txt VIEWS_CORNER=$$view \
+	      VIEWS_OUTPUT=$(abspath $(VIEWS))/wde_$$name.sdc > $(VIEWS_LOGS)/sdc_$$name.log 2>&1 \
+	      || { tail -20 $(VIEWS_LOGS)/sdc_$$name.log; exit 1; }; \
 	    $(ORFS) run RUN_SCRIPT=scripts/views_ports.tcl RUN_LOG_NAME_STEM=views_plain_$$name \
 	      VIEWS_CORNER=$$corner VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS))/wde_$$view.spef \
 	      VIEWS_SDC=$(abspath $(VIEWS))/wde_$$name.sdc \
@@ -227,7 +232,8 @@ VIEWS_FAULTS = pin_side:lef_pins pin_side:interface_ports port_table_width:inter
                missing_pin:liberty_pins_ss missing_arc:liberty_arcs_ff missing_arc:same_arcs \
                slow_setup:setup_budget_ss no_budget:setup_budget_ss no_insertion:setup_budget_ss \
                late_insertion:setup_budget_ss stale_table:pin_table sourced_helper:sdc_plain \
-               tcl_variable:sdc_plain bracket_expr:sdc_plain foreign_command:sdc_plain slack_drift:sdc_slacks_ss
+               tcl_variable:sdc_plain bracket_expr:sdc_plain foreign_command:sdc_plain slack_drift:sdc_slacks_ss \
+               held_scan_enable:sdc_clocks_ss
 
 test-views:
 	mkdir -p $(BUILD)/tests
@@ -258,22 +264,10 @@ PROJECT_CHECKS = check-floorplan:PASS.utilization check-supply:PASS.supply_pins 
                  scan-shift:SCAN.SHIFT.PASS slvt-share:SLVT.SHARE.PASS clock-report:CLOCK.REPORT.PASS \
                  path-classes:PATH.CLASSES.PASS cell-split:CELL.SPLIT.PASS power-split:POWER.SPLIT.PASS
 
-# Release 1.1 and the release 1.2 ECO on top of it are each judged by their own configuration, with every
-# project check on their own layout. The views are built first, because the command compares the committed
-# ones with them.
-ECO_CHECK_VARS = SIGNOFF_CONFIG=wde_eco RESULTS=$(ECO_RESULTS) VIEWS=$(ECO)/views VIEWS_COMMITTED_DIR=eco/views \
-                 CHECK_LOGS=$(ECO)/checks CHECK_PLACED=$(ECO_RESULTS)/6_final.odb SPLIT_SYNTH=$(ECO_RESULTS)/1_synth.odb \
-                 XCHECK_WORK=$(ECO)/xcheck XCHECK_DESIGN=$(ECO_SOURCES)/design.json SCAN_WORK=$(ECO)/scan_shift \
-                 CLOCK_WORK=$(abspath $(ECO))/clock_report PATHS_WORK=$(abspath $(ECO))/path_classes \
-                 POWER_WORK=$(abspath $(ECO))/power_split
-
 .PHONY: signoff-config
 
-signoff: final eco
-	status=0; \
-	$(MAKE) --no-print-directory signoff-config || status=1; \
-	$(MAKE) --no-print-directory signoff-config $(ECO_CHECK_VARS) || status=1; \
-	exit $$status
+signoff: final
+	$(MAKE) --no-print-directory signoff-config
 
 signoff-config:
 	mkdir -p $(CHECK_LOGS)
@@ -334,18 +328,17 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/boxes.txt $(PICTURE)
 
 # CONTINUOUS INTEGRATION
-# Function checks, the flow through placement, the placed design's own checks and the early sign-off.
-# The function checks of the release 1.2 configuration run on the patched copy beside the placement.
+# Function checks beside the flow through placement, the wrap bench, the placed design's own checks and the
+# early sign-off.
 ci:
-	signoff run signoff/wde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) eco-sources
-	signoff run signoff/wde_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function \
-	  > $(BUILD)/eco_function.log 2>&1 & checks=$$!; \
+	mkdir -p $(BUILD)
+	signoff run signoff/wde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function \
+	  > $(BUILD)/function.log 2>&1 & checks=$$!; \
 	$(MAKE) place; placed=$$?; \
 	wait $$checks; functions=$$?; \
-	cat $(BUILD)/eco_function.log; \
+	cat $(BUILD)/function.log; \
 	[ $$placed -eq 0 ] && [ $$functions -eq 0 ]
-	$(MAKE) eco-wrap test-eco-wrap
+	$(MAKE) wrap test-wrap
 	$(MAKE) check-floorplan check-supply test-placed-checks
 	signoff run signoff/wde.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
@@ -482,38 +475,11 @@ prove-unready:
 	done; \
 	exit $$status
 
-# RELEASE 1.2 ECO
-# The stall cause counters are a functional ECO on the routed release 1.1 database. The RTL and testbench
-# patches in eco/ are applied to a copy of the sources, the copy is synthesized by the release's own script
-# into a flow variant of its own, and eco/eco.tcl copies the changed logic into the routed database.
-ECO = $(BUILD)/eco
-ECO_SOURCES = $(ECO)/sources
-ECO_VARIANT ?= eco
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/wde/$(ECO_VARIANT)
-ECO_RTL = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)"
-
-.PHONY: eco-sources eco-synth eco eco-stall
-
-# The copy is written in a scratch folder and synchronized by content, so that an unchanged source keeps its
-# date and the flow does not synthesize it again.
-eco-sources:
-	rm -rf $(ECO)/patching
-	mkdir -p $(ECO)/patching $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO)/patching/
-	patch -d $(ECO)/patching -p1 --no-backup-if-mismatch < eco/rtl.patch
-	$(if $(wildcard eco/tb.patch),patch -d $(ECO)/patching -p1 --no-backup-if-mismatch < eco/tb.patch)
-	$(PYTHON) eco/design_json.py design.json $(ECO_SOURCES) $(ECO)/patching > $(ECO)/patching/design.json
-	rsync -rc --delete $(ECO)/patching/ $(ECO_SOURCES)/
-	rm -rf $(ECO)/patching
-
-eco-synth: eco-sources
-	$(ECO_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
-
+# COUNTER WRAP
 # Wrap of the stall cause counts from a start near 2^32. Its bench forces the core's counters, which the
 # sign-off bench may not reach, so it runs apart from the sign-off runs. The arguments are the source folder
 # and the work folder, and a run passes only on a last line of WRAP PASS.
-eco_wrap_run = rm -rf $(2) && mkdir -p $(2) && \
+wrap_run = rm -rf $(2) && mkdir -p $(2) && \
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(NUM_CORES) --top-module wde_wrap_tb \
     -Mdir $(2)/obj -o wrap $(SIM_MODELS) $(1)/rtl/*.sv $(1)/model/wde_model.sv \
     $(1)/tb/wde_wrap_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
@@ -521,59 +487,19 @@ eco_wrap_run = rm -rf $(2) && mkdir -p $(2) && \
   grep "^ERROR\|^WRAP" $(2)/run.log; \
   [ "$$(grep -v '^- ' $(2)/run.log | tail -n 1)" = "WRAP PASS" ] && ! grep -q "^%Error\|WRAP FAIL" $(2)/run.log
 
-.PHONY: eco-wrap test-eco-wrap
+.PHONY: wrap test-wrap
 
-eco-wrap: eco-sources
-	$(call eco_wrap_run,$(ECO_SOURCES),$(ECO)/wrap)
+wrap:
+	$(call wrap_run,.,$(BUILD)/wrap)
 
 # The wrap check must fail on a result count that saturates.
-test-eco-wrap: eco-sources
+test-wrap:
 	mkdir -p $(BUILD)/tests
-	rm -rf $(ECO)/saturating/sources
-	mkdir -p $(ECO)/saturating
-	cp -r $(ECO_SOURCES) $(ECO)/saturating/sources
-	patch -s -d $(ECO)/saturating/sources -p1 < tests/cases/eco_wrap_saturating_count.patch
-	if ( $(call eco_wrap_run,$(ECO)/saturating/sources,$(ECO)/saturating/wrap) ) > $(BUILD)/tests/wrap_saturating.log 2>&1; \
+	rm -rf $(BUILD)/saturating
+	mkdir -p $(BUILD)/saturating/sources
+	cp -r rtl tb model $(BUILD)/saturating/sources/
+	patch -s -d $(BUILD)/saturating/sources -p1 < tests/cases/wrap_saturating_count.patch
+	if ( $(call wrap_run,$(BUILD)/saturating/sources,$(BUILD)/saturating/wrap) ) > $(BUILD)/tests/wrap_saturating.log 2>&1; \
 	  then echo "the wrap check passed a saturating result count"; exit 1; fi
 	grep -q "^ERROR .*RESULT_WAIT_COUNT did not wrap" $(BUILD)/tests/wrap_saturating.log
 	grep "^ERROR\|^WRAP" $(BUILD)/tests/wrap_saturating.log
-
-# The ECO writes the routed and filled database of the variant. Violations that its route leaves are routed
-# again in sessions of their own by the release's reroute step, and the flow's final report and GDS merge
-# then run on the variant as they run on the release.
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/wde/$(ECO_VARIANT)
-ECO_THREADS ?= $(NUM_CORES)
-ECO_PADDING ?= 1
-ECO_BIN_DENSITY ?= 85
-ECO_PLACER ?= global
-ECO_GLOBAL_DENSITY ?= 0.8
-ECO_ROUTE_ITERATIONS ?= 14
-
-eco: eco-synth final
-	mkdir -p $(ECO_LOGS)
-	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc 6_final.sdc; do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; done
-	# OpenROAD reads a script as it runs it, so the run takes a copy: an edit made meanwhile broke a run.
-	cp eco/eco.tcl $(ECO_RESULTS)/eco.tcl
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_START_DIR=$(abspath $(FLOW_RESULTS)) ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.odb \
-	  ECO_OUT_DB=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb ECO_LOG=$(abspath $(ECO_LOGS))/5_3_eco.log \
-	  ECO_PADDING=$(ECO_PADDING) ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) ECO_PLACER=$(ECO_PLACER) \
-	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-	grep -q "^ECO route: " $(ECO_LOGS)/5_3_eco.log && test -f $(ECO_RESULTS)/5_3_fillcell.odb
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_3_eco_reroute
-	cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-gds
-	$(MAKE) --no-print-directory eco-stall
-
-# Load and setup slack of stall_q before and after the ECO, each on its layout's own extraction at SS.
-eco-stall:
-	mkdir -p $(ECO)
-	for pair in before:$(FLOW_RESULTS) after:$(ECO_RESULTS); do \
-	  label=$${pair%%:*}; folder=$${pair#*:}; \
-	  $(ECO_ORFS) run RUN_SCRIPT=eco/stall_report.tcl RUN_LOG_NAME_STEM=stall_$$label STALL_LABEL=$$label \
-	    STALL_DB=$(abspath $$folder)/6_final.odb STALL_SDC=$(abspath $$folder)/6_final.sdc \
-	    STALL_SPEF=$(abspath $$folder)/6_final.spef > $(ECO)/stall_$$label.log 2>&1 \
-	    || { tail -5 $(ECO)/stall_$$label.log; exit 1; }; \
-	  grep "^STALL $$label: " $(ECO)/stall_$$label.log || exit 1; \
-	done

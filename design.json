@@ -16,6 +16,7 @@
     "rtl/wde_scale_acc.sv",
     "rtl/wde_sequencer.sv",
     "rtl/wde_slice_mac.sv",
+    "rtl/wde_stall_copy.sv",
     "rtl/wde_status_link.sv",
     "rtl/wde_stream_count.sv",
     "rtl/wde_sync.sv"

@@ -146,7 +146,7 @@ package wde_model;
     end
 
     if (sum == 0 || scale_exponent == 0)
-      return {scale_sign, 31'd0};
+      return {sign, 31'd0};
 
     magnitude = 320'(sum < 0 ? -sum : sum) * 320'({1'b1, scale_fraction});
     return round_fp32(sign, magnitude, int'(scale_exponent) - 127 - 7);

@@ -58,11 +58,13 @@ module wde #(
   logic [7:0]  cfg_passes;
   logic        status_request;
   logic        status_acknowledge;
-  logic [65:0] status_word;
+  logic [129:0] status_word;
   logic        run;
   logic        stopped;
   logic [31:0] pass_count;
   logic [31:0] stall_count;
+  logic [31:0] input_wait_count;
+  logic [31:0] result_wait_count;
 
   wde_apb_regs #(
     .LANES (LANES)
@@ -103,7 +105,9 @@ module wde #(
     .running            (run),
     .stopped            (stopped),
     .pass_count         (pass_count),
-    .stall_count        (stall_count)
+    .stall_count        (stall_count),
+    .input_wait_count   (input_wait_count),
+    .result_wait_count  (result_wait_count)
   );
 
   // PASS CONTROL
@@ -171,7 +175,9 @@ module wde #(
     .res_valid         (res_valid),
     .res_ready         (res_ready),
     .pass_count        (pass_count),
-    .stall_count       (stall_count)
+    .stall_count       (stall_count),
+    .input_wait_count  (input_wait_count),
+    .result_wait_count (result_wait_count)
   );
 
   // SEQUENCER
@@ -187,6 +193,7 @@ module wde #(
   logic [3:0]         element_pair;
   logic [1:0]         window;
   logic [1:0]         take_pops;
+  logic [1:0]         pops_ahead;
   logic [1:0]         take_need;
   logic               al_valid;
   logic               al_group_end;
@@ -218,6 +225,7 @@ module wde #(
     .element_pair   (element_pair),
     .window         (window),
     .take_pops      (take_pops),
+    .pops_ahead     (pops_ahead),
     .take_need      (take_need),
     .group_done     (group_done),
     .pass_start     (pass_start),
@@ -301,6 +309,7 @@ module wde #(
       .scale_current   (scale_current),
       .half_mask       (half_mask),
       .take_pops       (take_pops),
+      .pops_ahead      (pops_ahead),
       .take_need       (take_need),
       .need_held       (need_held),
       .need_go         (need_go),

@@ -11,6 +11,7 @@ module wde_aligner (
   input  logic        read_landing,   // ring read data is valid this cycle
   input  logic [63:0] read_data,
   output logic        read_room,      // a word read now finds room when it lands
+  output logic        read_refused,   // the landing word found no room and is read again
 
   // take from the sequencer
   input  logic        take_valid,
@@ -20,6 +21,7 @@ module wde_aligner (
   input  logic        scale_current,
   input  logic [1:0]  half_mask,
   input  logic [1:0]  take_pops,
+  input  logic [1:0]  pops_ahead,
   input  logic [1:0]  take_need,
 
   // needs of the next advance
@@ -41,9 +43,11 @@ module wde_aligner (
   logic [63:0] read_q;
   logic        read_valid_q;
 
+  logic read_taken;
+
   wde_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_landing),
+    .enable      (read_taken),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -71,7 +75,13 @@ module wde_aligner (
   assign remaining = count_q - pops;
   assign move = read_valid_q && (remaining != 2'd2);
   assign words_next = remaining + {1'b0, move};
-  assign read_room = ({1'b0, count_q} + {2'd0, read_valid_q} - {1'b0, pops}) <= 3'd2;
+
+  // A read may also go out into a full buffer when the next take's pops make room as it
+  // lands, so that a pass end loses no read slot. If that take is held instead, the landing
+  // is refused and the ring reads the word again.
+  assign read_room = (({1'b0, count_q} + {2'd0, read_valid_q} - {1'b0, pops}) <= 3'd2) || (pops_ahead != 2'd0);
+  assign read_refused = read_landing && read_valid_q && !move;
+  assign read_taken = read_landing && !read_refused;
 
   always_comb begin
     word_0_next = word_0_q;
@@ -111,7 +121,7 @@ module wde_aligner (
       read_valid_q <= 1'b0;
     end else begin
       count_q <= words_next;
-      read_valid_q <= read_landing || (read_valid_q && !move);
+      read_valid_q <= read_taken || (read_valid_q && !move);
     end
   end
 
@@ -180,6 +190,6 @@ module wde_aligner (
 
   assert property (@(posedge clk) disable iff (rst) advance |-> (count_q >= take_need));
   assert property (@(posedge clk) disable iff (rst) advance |-> (count_q >= take_pops));
-  assert property (@(posedge clk) disable iff (rst) !(read_landing && read_valid_q && !move));
+  assert property (@(posedge clk) disable iff (rst) read_refused |-> stall);
 
 endmodule

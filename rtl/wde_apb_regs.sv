@@ -19,7 +19,7 @@ module wde_apb_regs #(
   output logic [7:0]  cfg_passes,
   output logic        status_request,      // toggle to the core
   input  logic        status_acknowledge,  // toggle from the core
-  input  logic [65:0] status_word          // {stall_count, pass_count, stopped, running}
+  input  logic [129:0] status_word         // {result_wait_count, input_wait_count, stall_count, pass_count, stopped, running}
 );
 
   localparam logic [2:0] INDEX_ID = 3'd0;
@@ -72,11 +72,17 @@ module wde_apb_regs #(
   logic        copy_stopped_q;
   logic [31:0] copy_pass_count_q;
   logic [31:0] copy_stall_count_q;
+  logic [31:0] copy_input_wait_count_q;
+  logic [31:0] copy_result_wait_count_q;
+  logic [31:0] shadow_input_wait_count_q;
+  logic [31:0] shadow_result_wait_count_q;
 
   // ACCESS DECODE
 
   logic [2:0]  index;
+  logic        stale;
   logic        in_range;
+  logic        cause_range;
   logic        config_open;
   logic        width_legal;
   logic        length_legal;
@@ -85,9 +91,12 @@ module wde_apb_regs #(
   logic        read_allowed;
   logic        write_allowed;
 
+  // The copy reads stale from the first edge at which core_reset is seen, ahead of stale_q.
+  assign stale = stale_q || core_reset;
   assign index = apb_paddr[4:2];
   assign in_range = apb_paddr[11:5] == 7'd0;
-  assign config_open = !enable_q && !stale_q && !copy_running_q && copy_stopped_q && !core_reset;
+  assign cause_range = apb_paddr[11:3] == 9'h004;
+  assign config_open = !enable_q && !stale && !copy_running_q && copy_stopped_q;
 
   assign width_legal = apb_pwdata == 32'd2 || apb_pwdata == 32'd3 || apb_pwdata == 32'd4 || apb_pwdata == 32'd8;
   assign length_legal = apb_pwdata[31:13] == 19'd0 && apb_pwdata[4:0] == 5'd0 && apb_pwdata[12:5] != 8'd0 && !(apb_pwdata[12] && apb_pwdata[11:5] != 7'd0);
@@ -118,7 +127,7 @@ module wde_apb_regs #(
         write_allowed = config_open && passes_legal;
       end
       INDEX_STATUS: begin
-        read_value = {28'd0, stale_q, core_reset, copy_stopped_q & ~stale_q, copy_running_q & ~stale_q};
+        read_value = {28'd0, stale, core_reset, copy_stopped_q & ~stale, copy_running_q & ~stale};
       end
       INDEX_PASS_COUNT: begin
         read_value = copy_pass_count_q;
@@ -131,6 +140,11 @@ module wde_apb_regs #(
     endcase
     if (!in_range) begin
       write_allowed = 1'b0;
+    end
+    // INPUT_WAIT_COUNT and RESULT_WAIT_COUNT at 0x020 and 0x024 read their shadows, core reset included.
+    if (cause_range) begin
+      read_value = apb_paddr[2] ? shadow_result_wait_count_q : shadow_input_wait_count_q;
+      read_allowed = 1'b1;
     end
   end
 
@@ -174,12 +188,26 @@ module wde_apb_regs #(
   always_ff @(posedge pclk) begin
     if (prst) begin
       enable_q <= 1'b0;
+    end else if (ctrl_write) begin
+      enable_q <= apb_pwdata[0];
+    end
+  end
+
+  // The configuration takes its reset values one pclk edge after the enable falls, so the
+  // core's synchronized enable is low before the configuration that it loads can change.
+  logic config_reset_q;
+
+  always_ff @(posedge pclk) begin
+    config_reset_q <= prst;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (config_reset_q) begin
       width_q <= 4'd4;
       length_q <= 13'd4096;
       passes_q <= 8'd1;
-    end else if (commit) begin
+    end else if (commit && !prst) begin
       case (index)
-        INDEX_CTRL: enable_q <= apb_pwdata[0];
         INDEX_WIDTH: width_q <= apb_pwdata[3:0];
         INDEX_LENGTH: length_q <= apb_pwdata[12:0];
         INDEX_PASSES: passes_q <= apb_pwdata[7:0];
@@ -218,6 +246,8 @@ module wde_apb_regs #(
       copy_stopped_q <= 1'b0;
       copy_pass_count_q <= '0;
       copy_stall_count_q <= '0;
+      copy_input_wait_count_q <= '0;
+      copy_result_wait_count_q <= '0;
     end else begin
       if (answered) begin
         request_q <= ~request_q;
@@ -233,11 +263,30 @@ module wde_apb_regs #(
         stale_q <= 1'b0;
       end
       if (fresh_copy) begin
-        {copy_stall_count_q, copy_pass_count_q, copy_stopped_q, copy_running_q} <= status_word;
+        {copy_result_wait_count_q, copy_input_wait_count_q, copy_stall_count_q, copy_pass_count_q, copy_stopped_q,
+         copy_running_q} <= status_word;
       end
     end
   end
 
   assign status_request = request_q;
+
+  // CAUSE SHADOWS
+
+  // An accepted read of STALL_COUNT loads both shadows from the copy that it returns, so that the three
+  // counters that a host reads in turn come from one status word.
+  logic stall_count_read;
+
+  assign stall_count_read = respond && !apb_pwrite && in_range && index == INDEX_STALL_COUNT && !core_reset;
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      shadow_input_wait_count_q <= '0;
+      shadow_result_wait_count_q <= '0;
+    end else if (stall_count_read) begin
+      shadow_input_wait_count_q <= copy_input_wait_count_q;
+      shadow_result_wait_count_q <= copy_result_wait_count_q;
+    end
+  end
 
 endmodule

@@ -28,6 +28,7 @@ module wde_lane (
   input  logic         scale_current,
   input  logic [1:0]   half_mask,
   input  logic [1:0]   take_pops,
+  input  logic [1:0]   pops_ahead,
   input  logic [1:0]   take_need,
   input  logic [1:0]   need_held,
   input  logic [2:0]   need_go,
@@ -50,6 +51,7 @@ module wde_lane (
 );
 
   logic        read_room;
+  logic        read_refused;
   logic        read_landing;
   logic [63:0] read_data;
   logic [31:0] slices;
@@ -71,6 +73,7 @@ module wde_lane (
     .wt_data      (wt_data),
     .wt_ready     (wt_ready),
     .read_room    (read_room),
+    .read_refused (read_refused),
     .read_landing (read_landing),
     .read_data    (read_data)
   );
@@ -85,6 +88,7 @@ module wde_lane (
     .read_landing    (read_landing),
     .read_data       (read_data),
     .read_room       (read_room),
+    .read_refused    (read_refused),
     .take_valid      (take_valid),
     .weight_offset   (weight_offset),
     .scale_offset    (scale_offset),
@@ -92,6 +96,7 @@ module wde_lane (
     .scale_current   (scale_current),
     .half_mask       (half_mask),
     .take_pops       (take_pops),
+    .pops_ahead      (pops_ahead),
     .take_need       (take_need),
     .need_held       (need_held),
     .need_go         (need_go),

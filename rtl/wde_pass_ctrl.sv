@@ -46,7 +46,9 @@ module wde_pass_ctrl #(
   input  logic               res_valid,
   input  logic               res_ready,
   output logic [31:0]        pass_count,
-  output logic [31:0]        stall_count
+  output logic [31:0]        stall_count,
+  output logic [31:0]        input_wait_count,
+  output logic [31:0]        result_wait_count
 );
 
   typedef enum logic [1:0] {
@@ -93,10 +95,11 @@ module wde_pass_ctrl #(
 
   assign pass_beats = (stream_halves + 12'd1) >> 1;
 
-  // LENGTH 4,096 has zeros in bits 11:0, so the subtractions below wrap to
+  // The configuration is loaded only at the edge that starts a job, while the register file
+  // holds it still. LENGTH 4,096 has zeros in bits 11:0, so the subtractions below wrap to
   // the right counts without bit 12.
   always_ff @(posedge clk) begin
-    if (state_q == STATE_STOPPED) begin
+    if (state_q == STATE_STOPPED && run) begin
       width_q <= cfg_width_code;
       groups_last_q <= cfg_length[11:5] - 7'd1;
       vector_beats_last_q <= cfg_length[11:4] - 8'd1;
@@ -296,30 +299,74 @@ module wde_pass_ctrl #(
     end
   end
 
+  // STALL CAUSES
+
+  // The cause terms are built again on a copy of the stall register, so that the stall_q net, which
+  // enables the whole pipeline, gains no load.
+  logic stall_copy_q;
+  logic fifo_write_copy;
+  logic [3:0] in_flight_copy;
+  logic result_term;
+  logic input_term;
+  logic input_cause_q;
+  logic result_cause_q;
+
+  assign fifo_write_copy = result_valid && !stall_copy_q;
+  assign in_flight_copy = in_flight_q + {3'd0, pass_start} - {3'd0, fifo_write_copy};
+  assign result_term = (({1'b0, fifo_count} + {3'd0, fifo_write_copy}) >= 4'd4) && (in_flight_copy != 4'd0);
+  assign input_term = stall_copy_q ? ((|ring_empty_held) || act_unready_held) : ((|ring_empty) || act_unready);
+
+  wde_stall_copy u_stall_copy (
+    .clk          (clk),
+    .rst          (rst),
+    .stall_next   (stall_any),
+    .stall_copy_q (stall_copy_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_cause_q <= 1'b0;
+      result_cause_q <= 1'b0;
+    end else begin
+      input_cause_q <= input_term;
+      result_cause_q <= result_term;
+    end
+  end
+
   // COUNTERS
 
   logic        result_taken_q;
   logic [31:0] pass_count_q;
   logic [31:0] stall_count_q;
+  logic [31:0] input_wait_count_q;
+  logic [31:0] result_wait_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_taken_q <= 1'b0;
       pass_count_q <= '0;
       stall_count_q <= '0;
+      input_wait_count_q <= '0;
+      result_wait_count_q <= '0;
     end else begin
       result_taken_q <= res_valid && res_ready;
       pass_count_q <= pass_count_q + {31'd0, result_taken_q};
       stall_count_q <= stall_count_q + {31'd0, stall_q};
+      input_wait_count_q <= input_wait_count_q + {31'd0, input_cause_q};
+      result_wait_count_q <= result_wait_count_q + {31'd0, result_cause_q};
     end
   end
 
   assign pass_count = pass_count_q;
   assign stall_count = stall_count_q;
+  assign input_wait_count = input_wait_count_q;
+  assign result_wait_count = result_wait_count_q;
 
   // CHECKS
 
   assert property (@(posedge clk) disable iff (rst) stall_any |=> stall_q);
+  assert property (@(posedge clk) disable iff (rst) stall_copy_q == stall_q);
+  assert property (@(posedge clk) disable iff (rst) (input_cause_q || result_cause_q) |-> stall_q);
   assert property (@(posedge clk) disable iff (rst) (fifo_write |-> (fifo_count != 3'd4)));
 
 endmodule

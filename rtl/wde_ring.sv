@@ -19,6 +19,7 @@ module wde_ring (
 
   // read side
   input  logic        read_room,
+  input  logic        read_refused,
   output logic        read_landing,
   output logic [63:0] read_data
 );
@@ -133,22 +134,30 @@ module wde_ring (
 
   // POINTERS AND SRAM
 
+  // A word whose landing was refused is read again. The refusal is registered and taken
+  // off the read pointer in the next cycle, a read slot, to keep the late refusal off the
+  // pointer's carry chain.
   logic [8:0] write_pointer_q;
   logic [8:0] read_pointer_q;
+  logic       refused_q;
+  logic [8:0] read_from;
   logic [8:0] occupancy;
   logic       read_now;
 
-  assign occupancy = write_pointer_q - read_pointer_q;
+  assign read_from = read_pointer_q - {8'd0, refused_q};
+  assign occupancy = write_pointer_q - read_from;
   assign read_now = phase_q && (occupancy != 9'd0) && read_room;
 
   always_ff @(posedge clk) begin
     if (rst || job_clear) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
+      refused_q <= 1'b0;
       read_landing <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {8'd0, write_now};
-      read_pointer_q <= read_pointer_q + {8'd0, read_now};
+      read_pointer_q <= read_from + {8'd0, read_now};
+      refused_q <= read_refused;
       read_landing <= read_now;
     end
   end
@@ -157,7 +166,7 @@ module wde_ring (
     .clk        (clk),
     .enable     (write_now || read_now),
     .write      (write_now),
-    .address    (write_now ? write_pointer_q[7:0] : read_pointer_q[7:0]),
+    .address    (write_now ? write_pointer_q[7:0] : read_from[7:0]),
     .write_data (queue_0_q),
     .read_data  (read_data)
   );
@@ -188,6 +197,7 @@ module wde_ring (
 
   assert property (@(posedge clk) disable iff (rst) write_now |-> (occupancy != 9'd256));
   assert property (@(posedge clk) disable iff (rst) read_now |-> (occupancy != 9'd0));
+  assert property (@(posedge clk) disable iff (rst) read_refused |-> !phase_q);
   assert property (@(posedge clk) disable iff (rst) !(push && !write_now && (queue_count_q == 2'd2)));
 
 endmodule

@@ -213,7 +213,7 @@ module wde_scale_acc (
     .gated_clk   (f0_clk)
   );
 
-  // A zero product takes the sign of the scale alone
+  // A zero product is signed as any product, with S = 0 counted as positive
   always_ff @(posedge f0_clk) begin
     f0_lane_q <= queue_valid_q;
     f0_pass_end_q <= entry_pass_end;
@@ -221,7 +221,7 @@ module wde_scale_acc (
     f0_carry_q <= product_level_4[1];
     f0_shift_q <= complement_zeros;
     f0_exponent_q <= entry_scale[14:7];
-    f0_sign_q <= entry_scale[15] ^ (sum_negative & ~scale_zero);
+    f0_sign_q <= entry_scale[15] ^ sum_negative;
     f0_nan_q <= scale_special & (~scale_fraction_zero | entry_zero);
     f0_inf_q <= scale_special & scale_fraction_zero & ~entry_zero;
     f0_zero_q <= ~scale_special & (entry_zero | scale_zero);

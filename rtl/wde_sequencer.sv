@@ -21,6 +21,7 @@ module wde_sequencer #(
   output logic [3:0]         element_pair,   // element offset in pairs, always even
   output logic [1:0]         window,
   output logic [1:0]         take_pops,
+  output logic [1:0]         pops_ahead,     // pops of the take in the next cycle if it advances
   output logic [1:0]         take_need,
   output logic               group_done,
   output logic               pass_start,
@@ -206,6 +207,7 @@ module wde_sequencer #(
   assign element_pair = current_q.element_offset[4:1];
   assign window = current_q.window;
   assign take_pops = current_q.valid ? current_q.pops : 2'd0;
+  assign pops_ahead = !advance ? take_pops : (next_q.valid ? next_q.pops : 2'd0);
   assign take_need = current_q.need;
   assign group_done = advance && current_q.valid && current_q.group_end;
   assign pass_start = advance && current_q.valid && current_q.first;

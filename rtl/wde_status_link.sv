@@ -4,11 +4,13 @@ module wde_status_link (
   input  logic        rst,
   input  logic        status_request,      // pclk toggle
   output logic        status_acknowledge,
-  output logic [65:0] status_word,         // {stall_count, pass_count, stopped, running}
+  output logic [129:0] status_word,        // {result_wait_count, input_wait_count, stall_count, pass_count, stopped, running}
   input  logic        running,
   input  logic        stopped,
   input  logic [31:0] pass_count,
-  input  logic [31:0] stall_count
+  input  logic [31:0] stall_count,
+  input  logic [31:0] input_wait_count,
+  input  logic [31:0] result_wait_count
 );
 
   logic request_seen;
@@ -20,16 +22,24 @@ module wde_status_link (
     .sync_out (request_seen)
   );
 
-  // The word changes only together with the acknowledge, so it is stable whenever the
-  // APB side sees the new acknowledge level. Reset leaves running and stopped at 0,
-  // which reads as busy.
+  // The word has no reset, so it changes only with an acknowledge toggle and the APB side
+  // never loads a word that a core reset is clearing. A reset of the acknowledge alone can
+  // look like an answer, which then returns the word from before the reset.
+  logic answer;
+
+  assign answer = !rst && (request_seen != status_acknowledge);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status_acknowledge <= 1'b0;
-      status_word <= '0;
-    end else if (request_seen != status_acknowledge) begin
+    end else if (answer) begin
       status_acknowledge <= request_seen;
-      status_word <= {stall_count, pass_count, stopped, running};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      status_word <= {result_wait_count, input_wait_count, stall_count, pass_count, stopped, running};
     end
   end
 

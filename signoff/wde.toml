@@ -115,17 +115,19 @@ from = ["presetn"]
 to = ["u_apb_reset.stage_1_q"]
 reason = "presetn enters the APB domain through its reset synchronizer"
 
+# The cause shadows load from the copy inside the pclk domain, so they receive nothing from this crossing.
 [[crossing]]
 scheme = "qualified"
 from = ["u_status.status_word"]
-to = ["u_regs.copy_pass_count_q", "u_regs.copy_running_q", "u_regs.copy_stall_count_q", "u_regs.copy_stopped_q"]
-reason = "the core's status word changes only with the acknowledge toggle, and the APB side loads it two pclk edges after the synchronized toggle"
+to = ["u_regs.copy_pass_count_q", "u_regs.copy_running_q", "u_regs.copy_stall_count_q", "u_regs.copy_stopped_q",
+      "u_regs.copy_input_wait_count_q", "u_regs.copy_result_wait_count_q"]
+reason = "the core's status word has no reset and changes only with the acknowledge toggle, and the APB side loads it two pclk edges after the synchronized toggle, never while it sees the core in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_width", "u_regs.cfg_passes", "u_regs.cfg_length"]
 to = ["u_ctrl.width_code", "u_ctrl.passes_last", "u_ctrl.groups_last", "u_ctrl.vector_beats_last"]
-reason = "the configuration registers cannot change while the core is running or the enable is 1, and the core loads them only when the synchronized enable starts a job"
+reason = "the core loads the configuration only at the clk edge at which the synchronized enable starts a job; a write needs the enable at 0 and the core stopped, and presetn changes the configuration one pclk edge after the enable, when the synchronized enable is already 0"
 
 # STRUCTURE
 [[allow]]
