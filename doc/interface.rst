@@ -89,16 +89,18 @@ Status copy
 ~~~~~~~~~~~
 
 STATUS, PASS_COUNT and STALL_COUNT are a copy in the pclk domain of the core's state, refreshed by a
-free-running request and acknowledge handshake. One refresh takes about three pclk cycles. ``running`` is the
+free-running request and acknowledge handshake. One refresh takes three pclk cycles. ``running`` is the
 enable level that the core had seen when it sampled the copy, and ``stopped`` is 1 when the core had no job
 (see Stopping below). ``core_reset`` is rst_n seen through a two-flop synchronizer in the pclk domain.
 
 ``stale`` is set by presetn, while core_reset is 1, and by every accepted CTRL write. It clears when a copy
-returns that the core sampled after the event that set it. While ``stale`` is 1, ``running`` and ``stopped``
-read 0 and the counters keep their last values. After a CTRL write, ``stale`` stays 1 for at least two pclk
-cycles, so a configuration write in the next two cycles is always refused. A host changes the configuration
-by writing CTRL to 0, polling STATUS until it reads stopped (0x2), and then writing WIDTH, LENGTH and PASSES
-before it writes CTRL to 1.
+returns that the core sampled after the event that set it, at most six pclk cycles after an accepted CTRL
+write and at most ten after a reset pin rises while the other is high. While ``stale`` is 1, ``running`` and
+``stopped`` read 0 and the counters keep their last values. While it is 0, the copy that a read returns was
+sampled by the core at most six pclk cycles before the edge that ends the read's setup phase. After a CTRL
+write, ``stale`` stays 1 for at least two pclk cycles, so a configuration write in the next two cycles is
+always refused. A host changes the configuration by writing CTRL to 0, polling STATUS until it reads stopped
+(0x2), and then writing WIDTH, LENGTH and PASSES before it writes CTRL to 1.
 
 Stall causes (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,8 +111,8 @@ term at the same edge:
 
 * the input term: a lane's refill buffer will be short of the next take because its ring has not delivered
   (weight starvation), or the activation window of the next take is not loaded;
-* the result term: the result FIFO could not take a pass result that can still arrive before the hold acts
-  (result back-pressure, res_ready low).
+* the result term: the result FIFO holds four results, counting one written in this cycle, while a started
+  pass has not yet written its result (result back-pressure, res_ready low).
 
 In every clk cycle in which the stall register is 1, STALL_COUNT steps by one, the input cause count steps
 by one if the input term was among the conditions that set it, and the result cause count steps by one if
@@ -171,8 +173,10 @@ Let N = LENGTH/16 and B = ceil(LENGTH·(16 + 32·WIDTH)/1024). A job is a sequen
 
 The lanes' streams are independent: each lane's wt_ready depends only on its own ring's space and on the
 job. The act port, each wt lane and the res port may run ahead of or behind one another by any amount that
-the buffers allow (two vectors of activations, 256 ring words per lane, four results). The engine needs
-every lane's data for a pass before it can finish the pass, so the slowest source sets the pace.
+the buffers allow. They hold four results, at least 254 and at most 256 ring words for each lane, and two
+vectors of activations. At short lengths the act port also takes the vectors whose last window is already
+prefetched, up to five vectors in all at LENGTH 32. The engine needs every lane's data for a pass before it
+can finish the pass, so the slowest source sets the pace.
 
 Stopping
 ~~~~~~~~
@@ -184,8 +188,9 @@ them. The core computes every pass of those vectors, writes their results to the
 reports stopped. If no port has begun a vector past the last completed one, the job ends with the passes in
 flight. The host and the sources therefore both know where the stream ends: a source that stops offering
 beats at a vector boundary before the host clears the enable, and resumes at vector 0 of the next job, is
-always aligned. A source that has begun a vector must finish it. A stop does not wait for res_ready: results
-may remain in the FIFO, and they are delivered in order before any result of the next job.
+always aligned. A source that has begun a vector must finish it. A stop waits for res_ready only as far as
+the FIFO needs it: up to four results may remain in the FIFO, and they are delivered in order before any
+result of the next job.
 
 A new CTRL.enable of 1 while the core is still stopping takes effect once it has stopped, with the
 configuration registers as they are then (writes to them are refused in between).
@@ -196,8 +201,9 @@ Outcomes where requests meet
 ==========================================  ============================================================
 Case                                        Outcome
 ==========================================  ============================================================
-act beats while both banks are full         act_ready is low until a bank is freed; the bank that was used
-                                            first is freed after the last pass on its vector has read it.
+act beats while both banks are full         act_ready is low until a bank is freed. The bank that was used
+                                            first is freed once the window prefetch has read the last window
+                                            of its vector's last pass.
 act beats and compute on the two banks      Ingress writes only the filling bank and compute reads only the
                                             bank in use, so the order is free: a vector can be loaded in
                                             full while the previous one is being used.
@@ -216,9 +222,9 @@ wt fill during a stall                      Accepted as ring space allows. The s
                                             side, never the ports' ingress.
 act fill during a stall                     Accepted into the filling bank as usual.
 Result transfer at a pass end               A result enters the FIFO and another leaves it in the same cycle
-                                            as usual. With four results held, the core stalls before a
-                                            fifth pass ends, so no result is lost and res_valid stays high
-                                            until res_ready.
+                                            as usual. With four results held, the compute side is held as
+                                            soon as a further pass is under way, so no result is lost and
+                                            res_valid stays high until res_ready.
 res_ready low for a long time               The FIFO fills, the compute side stalls, and ingress continues
                                             until the rings and banks are full.
 ==========================================  ============================================================
@@ -240,8 +246,11 @@ rst_n        4 pclk periods (40 ns)    Clears the core: rings, banks, pipeline, 
 presetn      4 pclk periods (40 ns)    Sets every register, the status copy and the cause shadows to
                                        their reset values, so CTRL.enable falls and a running job stops
                                        as in Stopping above. The core keeps the configuration of its
-                                       job. STATUS is stale until a fresh copy returns. apb_pready is 0
-                                       while the register file is in reset.
+                                       job. WIDTH, LENGTH and PASSES take their reset values one pclk
+                                       edge after CTRL.enable, so a job that the core still starts
+                                       runs the configuration that was written and stops at its last
+                                       begun vector. STATUS is stale until a fresh copy returns.
+                                       apb_pready is 0 while the register file is in reset.
 ===========  ========================  ===============================================================
 
 After rst_n rises the core is out of reset within three clk cycles. If CTRL.enable is 1 then, it starts a

@@ -75,7 +75,8 @@ The product ``p = S·scale`` is formed as follows:
 
 * a NaN scale gives NaN;
 * an infinite scale gives NaN when ``S`` is 0 and infinity of the product's sign otherwise;
-* ``S`` = 0 or a zero scale gives zero, negative exactly when the scale is negative;
+* ``S`` = 0 or a zero scale gives zero, negative exactly when ``S`` and the scale differ in sign (``S`` = 0
+  counts as positive);
 * otherwise the exact product is rounded to 24 significant bits, to nearest with ties to even, as if the
   exponent range were unbounded. A rounded magnitude of 2^128 or more gives infinity, and one below 2^-126
   gives zero of the product's sign.
@@ -118,7 +119,7 @@ Scale and accumulate        per lane    exact integer to FP32, BF16 multiply, ac
 Result FIFO                 one         four entries of 32·LANES bits, output register at the east pins
 (``wde_result_fifo``)
 Pass control                one         enable, job configuration copy, vector and pass counts, bank
-(``wde_pass_ctrl``)                     switch, stop, the stall register, counters, and in release 1.2
+(``wde_pass_ctrl``)                     switch, stop, the stall register, counters, and
                                         the stall register's copy, two cause registers and their counts
 APB registers               one (pclk)  register file, status copy and its handshake, synchronizers
 (``wde_apb_regs``)
@@ -137,8 +138,9 @@ take holds the weights of one group only, and may also hold a scale, which the a
 
 * At 2, 4 and 8 bits a take is one whole beat. Records are multiples of 16 bits, so a beat holds weights
   of one group only, possibly with the group's scale in its low half or the next group's scale in its
-  high half. A record takes 2.5, 4.5 or 8.5 cycles on average and a pass takes ``B`` cycles, so the stream
-  moves 32 bits a cycle.
+  high half. A record takes 2.5, 4.5 or 8.5 cycles on average, so the stream moves 32 bits a cycle. A pass
+  takes ``B`` cycles, and ``B`` + 1 at an odd ``B`` once the ring's words in hand are spent, because the
+  pass's last ring word holds a single beat.
 * At 3 bits weights straddle beats, and the slices hold eight weights at most. A group takes four cycles:
   its scale with weights 0 to 7 (40 bits), then weights 8 to 15, 16 to 23 and 24 to 31 (24 bits each). A
   pass takes ``L/8`` cycles (512 at ``L`` = 4,096), and the stream moves 28 bits a cycle, less than the
@@ -168,8 +170,10 @@ RF      result FIFO write at the pass end
 The read side (RD, RQ, the refill buffers and the activation window) runs on its own free space and is never
 held by the stall. A fakeram's read data is valid only in the cycle after the access, so every read word is
 caught in the cycle that it lands. A ring read is issued in an odd cycle whenever its word will find room in
-the refill buffer, which sustains one 64-bit word every two cycles, the 32 bits a cycle that a pass needs, and
-drops no read slot on release from a stall. The compute side (AL to RF and the sequencer) is held by the stall.
+the refill buffer as it lands, counting the words that the next cycle's take pops. If that take is held
+instead, the landing is refused and the ring reads the same word again at the next read slot. The refill
+buffer therefore sustains one 64-bit word every two cycles, the 32 bits a cycle that a pass needs, and drops
+no read slot at a pass end, whose last take pops two words, nor on release from a stall. The compute side (AL to RF and the sequencer) is held by the stall.
 
 Stall
 ~~~~~
@@ -179,7 +183,8 @@ Inside a pass the stall has three sources:
 * ``ring_empty[i]``: lane ``i``'s refill buffer will be short of a take that the next advance needs, because
   its ring has not delivered;
 * ``act_unready``: the activation window of a take that the next advance needs is not loaded;
-* ``fifo_full``: the result FIFO could not take a pass result that can still arrive before the hold acts.
+* ``fifo_full``: the result FIFO holds four results, counting one written in this cycle, while a started pass
+  has not yet written its result.
 
 Each source computes its condition from its own registers. The sequencer registers, with each take, what
 the next advance will need (refill words and activation windows), once for the case that the pipeline
@@ -204,10 +209,10 @@ with SBY that it stays low at ``L`` = 32 and 64, and a bounded check to depth 30
 The proof leaves ingress, the rings and the result FIFO free, and the same proof with a prefetch of two
 slots fails. No testbench run raises ``act_unready``, so its logic is not exercised in simulation.
 
-Stall causes (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stall causes
+~~~~~~~~~~~~
 
-Release 1.2 counts the cause of each stall cycle for the host (see the interface document). The stall
+The core counts the cause of each stall cycle for the host (see the interface document). The stall
 register's D input is the OR of the input term (``take_short``, the ring and window conditions picked by
 ``stall_q``) and the result term (``fifo_full``). Both terms select on ``stall_q`` and are already timed
 against it, and ``stall_q`` drives every pipeline enable with the least slack of any class at SS. So the cause
@@ -234,13 +239,14 @@ last result of a vector leaves even when the next vector has not arrived, for ex
 for a result before sending the next inputs. Stalls therefore happen only inside a pass (and for
 ``fifo_full``). In the sustained workload the next pass's data is present before the current pass ends,
 so passes follow one another without a gap and the interval between result transfers equals the pass's
-take count.
+take count, plus one at an odd ``B`` at 2, 4 and 8 bits.
 
 Pass and vector control
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The activation buffer has two banks. A bank goes from free to filling, to ready once it holds a vector, to in
-use while the passes of that vector run, and back to free after the vector's last pass has read it.
+use while the passes of that vector run, and back to free once the window prefetch has read the last window
+of the vector's last pass.
 Ingress fills the free banks in turn, starting with bank A at the start of a job. The engine runs ``P``
 passes on a ready bank, then moves to the other. Each group's window of 32 activations (two bank words) is
 prefetched, and the selector rotates the window by the take's element offset and spreads the bytes onto
@@ -262,15 +268,23 @@ Configuration and reset
 -----------------------
 
 The register file is in the pclk domain (see the interface document for the map). The enable crosses to
-the core through a two-flop synchronizer. The core copies WIDTH, LENGTH and PASSES only when it starts a
-job from stopped; these registers then hold still, because writes to them are refused unless the enable is
-0 and a fresh status copy shows the core stopped. They are therefore a qualified crossing, loaded by the
-synchronized enable.
+the core through a two-flop synchronizer. The core copies WIDTH, LENGTH and PASSES only at the clk edge at
+which the synchronized enable starts a job from stopped. They are a qualified crossing, loaded by the
+synchronized enable, and hold still around that edge:
+
+* A write to them is refused unless the enable is 0 and a fresh status copy shows the core stopped.
+* presetn clears the enable one pclk edge before it sets them to their reset values. The synchronized
+  enable is 0 within three clk cycles and the 1 ns bound of the crossing, well inside that pclk period. A
+  job that the core starts in that window runs the configuration that was written and stops at its last
+  begun vector.
 
 A free-running toggle handshake returns the enable level that the core has seen, its stopped flag and the
-two counters (four in release 1.2). The APB copy is stale after presetn, during a core reset and after every CTRL write, until a
-copy that the core sampled after that event returns. This closes two windows: a configuration write just
-after an enable (the old copy still reads stopped) and a quick enable pulse while the core is busy.
+four counters. The APB copy is stale after presetn, after every CTRL write and from the first pclk edge at
+which the APB side sees the core reset, until a copy that the core sampled after that event returns. This
+closes two windows: a configuration write just after an enable (the old copy still reads stopped) and a
+quick enable pulse while the core is busy. The core's status word has no reset, so it changes only with an
+acknowledge toggle and a core reset never changes a word that the APB side may be loading. The reset of the
+acknowledge alone can look like an answer, which then returns the word from before the reset.
 
 Resets are synchronous inside each domain, because no ASAP7 scan flop has an asynchronous reset. Each reset
 pin enters its domain through a two-flop synchronizer.
@@ -370,68 +384,17 @@ its own M9 VDD and VSS straps. The M9 straps are the block's supply pins and its
 RTL freeze
 ----------
 
-The RTL is frozen from commit be15c39. The last change before the freeze came from the first full sign-off run (run r06),
-whose equivalence check could not pair the multiply stage's pair-sum registers with the RTL, so that array
-is now declared packed. From here an RTL change needs a reason from a report, a review or a failing test,
-and its commit names that reason. A change asked for after hand-off is made as an ECO on the frozen
-database, with the RTL change kept as a patch.
+The RTL was frozen at commit be15c39, after the first full sign-off run (run r06), whose equivalence check
+could not pair the multiply stage's pair-sum registers with the RTL until that array was declared packed.
+From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names
+that reason.
 
-One change has been made since the freeze. The sign-off RTL check of runs r09 to r12 left 206 registers
-unmatched behind eight sequencer registers that duplicated others (the needs and window of a held take,
-which equal the current take's own fields, the window of a pass's first take, which equals that of the
-next advance, and the next take's valid flag). Synthesis merged each pair and kept one name, and the check
-kept the other. The sequencer now has one register for each of these values (run r13).
+Two changes have been made since the freeze:
 
-Release 1.2 ECO
-~~~~~~~~~~~~~~~
-
-Release 1.2 (stall cause counters) is a functional ECO on the routed database of release 1.1. The RTL,
-constraints and flow scripts of release 1.1 stay as they are, so ``make`` still rebuilds its database. The
-change is a patch (``eco/rtl.patch``, with the testbench's in ``eco/tb.patch``) that ``make eco-sources``
-applies to a copy of the sources, and ``make eco`` then works in a flow variant of its own:
-
-* The patched copy is synthesized by the release's own synthesis script.
-* ``eco/eco.tcl`` opens the routed release 1.1 database and the patched netlist side by side. Registers
-  keep their names in both, so the new registers (those that reach an output) and the changed ones (the
-  register file's read data and error response) are found by name. Each one's fan-in cone is copied gate
-  by gate back to registers, ports and anchors. An anchor is the D net of an unchanged register, or a named
-  net that an unpatched module drives, whose function is the same in both netlists. The clone of
-  ``stall_q`` therefore takes the stall register's own D net, and the cause cones never reach ``stall_q``.
-* The changed registers lose their old inputs, and the gates that drove only those are swept.
-* The fill and decap cells are taken out. New cells first take places breadth first from the placed cells
-  that they connect to, then the mean place of their neighbours over 200 rounds, then the nearest bin (20
-  rows square) whose cells, counting a free site on either side of each new one, stay under 85% density.
-  The global placer then moves the new cells alone (``ECO_PLACER = global``, target density 0.8) with every
-  original cell locked, and the detailed placer legalizes them into free sites with a free site on either
-  side, every original cell again locked.
-* Each new flop becomes a scan flop and is stitched onto the shortest chain of its own clock. The new flops
-  of the core clock are grouped by register (32 at most; registers of fewer than 8 new flops by 20 um
-  squares), and each 16 of a group share a new BUFx6f in their middle. Those buffers hang on one new trunk
-  net, driven by a new BUFx16f in their middle, which a chain of new BUFx12f feeds from the clock's root
-  net (the deepest net of the tree that lies above every original flop and drives one buffer alone), so
-  that no other net of the tree gains a pin and the original flops keep their skew. The chain's length is
-  set by timing the branch on the placement estimate (clock wires on M5), aimed 20 ps after the middle of
-  the original flops' arrivals at SS, since that estimate read a long branch about 20 ps slow. The ``pclk`` flops, whose skew has no limit, are grouped by 20 um squares, at most 16 to a group, and
-  each group is clocked by a new buffer that is a sink of the nearest ``pclk`` leaf. The
-  ``clk`` flops are shared out over the fifteen ``clk`` chains in stripes from west to east, the ``pclk``
-  flops all join the one ``pclk`` chain, and the chain table is traced again from the scan inputs.
-* The new flops take the scan enable from a branch of their own: one buffer on the net with the most setup
-  slack among those that the enable's input buffer and the buffers behind it drive, and one buffer behind
-  it for each group of at most 16 new flops in a 10 um square. The enable's original tree keeps its loads,
-  apart from that one new pin.
-* After legalization the setup and hold repairs run once more on the legalized places, and the new cells are
-  legalized again.
-* Setup, slew and hold are repaired on the new and changed nets only. Every net that kept its pins keeps
-  release 1.1's extracted parasitics, and every new or changed net takes the placement estimate, net by net.
-  A resized original cell would have to move, so every original cell keeps its master.
-* Only the new and changed nets are routed again. The fill cells that no new cell covers go back under
-  their own names, and every site that a cell held in release 1.1 and none holds now (the rest of the
-  removed fill cells and the swept gates' sites) is filled again in the row's orientation. The route, the
-  reroute of any violations in sessions of their own, the final report and the GDS merge are the release's
-  own steps.
-
-The ECO has its own sign-off configuration, ``signoff/wde_eco.toml``, with the same locked limits, release
-1.1's goals, ``cells_moved`` held to 0 and a ``[frozen]`` table against the routed release 1.1 database.
-Its first routed build (run r25) missed setup on the cause counts, which the ECO had spread over the die;
-run r26 gives the placement, scan enable and fill steps above, and run r27 the clock step, whose build g40
-passes that configuration's sign-off and the clock skew of ``make clock-report``.
+* The sequencer has one register for each of the needs and window values that it held twice, because
+  synthesis merged each pair and the sign-off RTL check left 206 registers unmatched behind them (run r13).
+* The stall cause counters, first made as a functional ECO on release 1.1's routed database, are part of
+  the sources, together with four repairs: the configuration capture under presetn, STATUS at the start of a
+  core reset, the read slot before a 3-bit pass end and the sign of a zero product. The block is laid out
+  anew from these sources (run r28). The ECO's scripts and patches stay in ``eco/``, outside the build, and
+  run as they are at commit 5101c51.

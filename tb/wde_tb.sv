@@ -139,7 +139,6 @@ module wde_tb;
   int res_phase_left;
   bit result_check_on;
   int res_transfers;                   // since the core reset last acted
-  realtime last_transfer_time;
   longint result_cycles[$];
 
   // PORT RULE CHECKS
@@ -251,25 +250,20 @@ module wde_tb;
     end
   end
 
-  // Delays every later pclk edge, which the bench may do because pclk is asynchronous to clk. The stretch is
-  // set just after a rising edge so that the generator finds it at the falling edge that follows.
-  task automatic shift_pclk(input real delay_ns);
-    @(posedge pclk);
-    pclk_stretch_ns = delay_ns;
-  endtask
-
-  // Moves pclk so that a rising edge falls clk_offset_ns after a clk rising edge, at least lead_ns from now,
-  // and returns its time. The stretch is shorter than a clk period.
-  task automatic place_pclk_rise(input real lead_ns, input real clk_offset_ns, output realtime rise_time);
-    realtime clk_edge;
+  // Stretches one low phase of pclk so that a rising edge, at least ahead_ns away, falls clk_offset_ns (up to two
+  // clk periods) after a clk edge of even cycle count. Later pclk edges keep that place. The stretch is set just
+  // after a rising edge so that the generator finds it at the falling edge that follows.
+  task automatic place_pclk_rise(input real ahead_ns, input real clk_offset_ns, output realtime rise_time);
+    realtime even_edge;
     realtime unstretched;
-    int      periods;
+    int      pairs;
     @(posedge clk);
-    clk_edge = $realtime;
+    #(period_ns / 4.0);
+    even_edge = $realtime - period_ns / 4.0 - (cycle % 2 == 1 ? period_ns : 0.0);
     @(posedge pclk);
-    unstretched = $realtime + 10.0 * $ceil(lead_ns / 10.0);
-    periods     = int'($ceil((unstretched - clk_edge - clk_offset_ns) / period_ns - 0.0001));
-    rise_time   = clk_edge + periods * period_ns + clk_offset_ns;
+    unstretched = $realtime + 10.0 * $ceil(ahead_ns / 10.0);
+    pairs       = int'($ceil((unstretched - even_edge - clk_offset_ns) / (2.0 * period_ns) - 0.0001));
+    rise_time   = even_edge + pairs * 2.0 * period_ns + clk_offset_ns;
     rise_time   = $floor(rise_time * 1000.0 + 0.5) / 1000.0;
     pclk_stretch_ns = rise_time - unstretched;
   endtask
@@ -665,8 +659,7 @@ module wde_tb;
     res_hold_pending = res_valid && !res_ready;
     res_held_data    = res_data;
     if (res_valid && res_ready && rst_n) begin
-      res_transfers      = res_transfers + 1;
-      last_transfer_time = $realtime;
+      res_transfers = res_transfers + 1;
       result_cycles.push_back(cycle);
       if (result_check_on)
         check_result(res_data);
@@ -1921,6 +1914,388 @@ module wde_tb;
     wait_stopped();
   endtask
 
+  // PRESETN AGAINST A JOB START
+
+  // Either no job starts or one of the written configuration stops at its last begun vector. A source cannot
+  // take back a beat that it offers, so the vectors not taken stay queued and open the next job.
+  task automatic expect_rest_after_preset(input string what);
+    logic [31:0] status;
+    bit          at_rest;
+    int          vectors;
+    at_rest = 1'b0;
+    for (int k = 0; k < 100 && !at_rest; k++) begin
+      apb_read(STATUS_ADDRESS, status, 1'b0);
+      at_rest = status == STATUS_STOPPED;
+    end
+    if (!at_rest) begin
+      report_error($sformatf("%s: STATUS still reads 0x%0h after 100 reads, with %0d act beats and %0d %s", what,
+                             status, act_next - job_act_base, wt_next[0] - job_wt_base, "lane 0 beats taken"));
+      pulse_core_reset(40.0, 1'b0, 0);
+      return;
+    end
+
+    // whole vectors, the same number on every port
+    vectors = (act_next - job_act_base) / job_act_vector;
+    if ((act_next - job_act_base) % job_act_vector != 0)
+      report_error($sformatf("%s: act port stopped after %0d beats, inside a vector", what, act_next - job_act_base));
+    for (int lane = 0; lane < LANES; lane++)
+      if (wt_next[lane] - job_wt_base != vectors * job_wt_vector)
+        report_error($sformatf("%s: lane %0d took %0d wt beats, expected %0d for %0d vectors", what, lane,
+                               wt_next[lane] - job_wt_base, vectors * job_wt_vector, vectors));
+    wait_results_through(job_expected_base + vectors * job_passes, 2000);
+    ports_must_be_quiet = 1'b1;
+    apb_expect(CTRL_ADDRESS, 32'h0);
+    apb_expect(WIDTH_ADDRESS, 32'h4);
+    apb_expect(LENGTH_ADDRESS, 32'h1000);
+    apb_expect(PASSES_ADDRESS, 32'h1);
+    $display("%s: %0d vectors of the written job ran", what, vectors);
+  endtask
+
+  // Both resets over a running job. The register file's reset, at the third pclk edge after presetn falls, lands
+  // after_rise_ns after rst_n rises, while the sources offer the written job again from vector 0.
+  task automatic preset_over_core_restart(input real after_rise_ns, input real clk_offset_ns);
+    realtime register_reset;
+    realtime core_release;
+    place_pclk_rise(80.0, clk_offset_ns, register_reset);
+    core_release = register_reset - after_rise_ns;
+    fork
+      begin
+        #(core_release - 40.0 - $realtime);
+        result_check_on  = 1'b0;
+        ready_hold_check = 1'b0;
+        rst_n            = 1'b0;
+        restart_sources();
+        add_job(job_width, job_length, job_passes, 4, 0, 0);
+        release_barriers();
+        #(core_release - $realtime);
+        ports_must_be_quiet = 1'b0;
+        rst_n               = 1'b1;
+        result_check_on     = 1'b1;
+      end
+      begin
+        #(register_reset - 25.0 - $realtime);
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // A stop with six results owed and an enable pending. res_ready rises so that the register file's reset lands
+  // after_result_ns after the old job's last result, using the delay from the release to that result. A negative
+  // after_result_ns runs the case without presetn and measures that delay.
+  task automatic preset_over_pending_start(input real after_result_ns, inout int release_cycles);
+    realtime register_reset;
+    realtime release_edge;
+    realtime last_owed;
+    realtime reference_time;
+    longint  reference_cycle;
+    int      owed_end;
+    int      first_owed;
+    real     missed_by;
+    res_mode = 3;
+    configure(2, 32, 1);
+    add_job(2, 32, 1, 6, 0, 0);
+    set_offer_limits(UNLIMITED, UNLIMITED);
+    enable_job();
+    for (int k = 0; act_next < act_queue.size() || wt_next[0] < wt_queue[0].size(); k++) begin
+      @(posedge clk);
+      if (k > 5000)
+        bench_fail("streams of the held job not taken");
+    end
+    repeat (50) @(posedge clk);
+    owed_end = job_expected_base + 6;
+    if (expected_popped != job_expected_base)
+      report_error("results transferred while res_ready was low");
+
+    // stop, then the next job's enable and data
+    ready_hold_check = 1'b0;
+    apb_write(CTRL_ADDRESS, 32'd0, 1'b0);
+    apb_write(CTRL_ADDRESS, 32'd1, 1'b0);
+    repeat (50) @(posedge clk);
+    add_job(2, 32, 1, 4, 0, 0);
+    set_offer_limits(UNLIMITED, UNLIMITED);
+    release_barriers();
+    ports_must_be_quiet = 1'b0;
+    first_owed          = result_cycles.size();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    reference_time  = $realtime - period_ns / 4.0;
+    reference_cycle = cycle;
+
+    if (after_result_ns < 0.0) begin
+      res_mode     = 0;
+      release_edge = reference_time + period_ns;
+      wait_results_through(owed_end, 2000);
+      last_owed      = reference_time + (result_cycles[first_owed + 5] - reference_cycle) * period_ns;
+      release_cycles = int'((last_owed - release_edge) / period_ns);
+      $display("the last owed result left %0d clk cycles after res_ready rose", release_cycles);
+      return;
+    end
+
+    // release and presetn
+    place_pclk_rise(release_cycles * period_ns + after_result_ns + 30.0, after_result_ns - $floor(after_result_ns),
+                    register_reset);
+    release_edge = register_reset - after_result_ns - release_cycles * period_ns;
+    fork
+      begin
+        #(release_edge - 0.75 * period_ns - $realtime);
+        res_mode = 0;
+      end
+      begin
+        #(register_reset - 25.0 - $realtime);
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge pclk);
+    wait_results_through(owed_end, 2000);
+    last_owed = reference_time + (result_cycles[first_owed + 5] - reference_cycle) * period_ns;
+    missed_by = register_reset - last_owed - after_result_ns;
+    if (missed_by > 0.01 || missed_by < -0.01)
+      $display("register reset landed %.3f ns after the last owed result, aimed at %.3f ns",
+               register_reset - last_owed, after_result_ns);
+  endtask
+
+  task automatic test_presetn_start();
+    real clk_offset;
+    int  release_cycles;
+    res_mode   = 0;
+    clk_offset = 0.05 + 0.01 * random_range(0, 90);
+
+    // both resets, the register reset from 2.0 to 3.9 ns after rst_n rises
+    for (int step = 0; step < 20; step++) begin
+      configure(2, 224, 1);
+      add_job(2, 224, 1, 4, 0, 0);
+      set_offer_limits(UNLIMITED, UNLIMITED);
+      enable_job();
+      repeat (random_range(20, 150)) @(posedge clk);
+      preset_over_core_restart(2.0 + 0.1 * step, clk_offset);
+      expect_rest_after_preset($sformatf("register reset %.1f ns after rst_n rose", 2.0 + 0.1 * step));
+      configure(2, 224, 1);
+      add_job(2, 224, 1, 1, 0, 0);
+      enable_job();
+      finish_job(20000);
+    end
+
+    // presetn against a pending enable, from 0.5 to 2.5 ns after the last owed result
+    release_cycles = 0;
+    preset_over_pending_start(-1.0, release_cycles);
+    res_mode = 0;
+    finish_job(5000);
+    for (int step = 0; step < 21; step++) begin
+      preset_over_pending_start(0.5 + 0.1 * step, release_cycles);
+      expect_rest_after_preset($sformatf("register reset %.1f ns after the last owed result", 0.5 + 0.1 * step));
+      configure(2, 32, 1);
+      add_job(2, 32, 1, 1, 0, 0);
+      enable_job();
+      finish_job(20000);
+    end
+  endtask
+
+  // STATUS ACROSS A CORE RESET
+
+  // STATUS, alone or in turn with a counter, is read back to back while rst_n falls and until a fresh copy
+  // returns. Every answer before core_reset shows must be the copy from before the reset.
+  task automatic read_through_core_reset(input real fall_ns, input logic [11:0] counter_address, input bit running);
+    logic [31:0] status_before;
+    logic [31:0] passes_before;
+    logic [31:0] stalls_before;
+    logic [31:0] counter_before;
+    logic [31:0] fresh_status;
+    logic [31:0] data;
+    logic [11:0] address;
+    int          stage;                // 0 before core_reset shows, 1 until a fresh copy, 2 done
+    string       kind;
+    string       when;
+    realtime     fall_time;
+    status_before = running ? STATUS_RUNNING : STATUS_STOPPED;
+    fresh_status  = status_before;
+    kind          = running ? "running" : "stopped";
+    when          = $sformatf("%s core, reset %.2f ns into the reads", kind, fall_ns);
+
+    // the copy from before the reset
+    wait_status(32'hF, status_before, 500);
+    repeat (6) @(posedge pclk);
+    apb_read(PASS_COUNT_ADDRESS, passes_before, 1'b0);
+    apb_read(STALL_COUNT_ADDRESS, stalls_before, 1'b0);
+    apb_expect(STATUS_ADDRESS, status_before);
+    apb_expect(PASS_COUNT_ADDRESS, passes_before);
+    apb_expect(STALL_COUNT_ADDRESS, stalls_before);
+    counter_before = counter_address == PASS_COUNT_ADDRESS ? passes_before : stalls_before;
+
+    // reads across the reset
+    @(posedge pclk);
+    #1.0;
+    apb_end_time = $realtime;
+    stage        = 0;
+    fork
+      begin
+        #(fall_ns);
+        result_check_on  = 1'b0;
+        ready_hold_check = 1'b0;
+        rst_n            = 1'b0;
+        fall_time        = $realtime;
+        restart_sources();
+        #(fall_time + 40.0 - $realtime);
+        ports_must_be_quiet = !running;
+        rst_n               = 1'b1;
+        result_check_on     = 1'b1;
+      end
+      for (int k = 0; k < 40 && stage < 2; k++) begin
+        address = (counter_address != STATUS_ADDRESS && k % 2 == 1) ? counter_address : STATUS_ADDRESS;
+        apb_outcome_free = 1'b1;
+        apb_read(address, data, 1'b0);
+        apb_outcome_free = 1'b0;
+        if (address == STATUS_ADDRESS) begin
+          if (apb_response_error)
+            report_error("STATUS read refused");
+          else if (stage == 0 && data[2]) begin
+            stage = 1;
+            if (data != (STATUS_CORE_RESET | STATUS_STALE))
+              report_error($sformatf("%s: STATUS reads 0x%0h once core_reset shows, expected 0xc", when, data));
+          end else if (stage == 0 && data != status_before) begin
+            report_error($sformatf("%s: STATUS reads 0x%0h before core_reset shows, 0x%0h before the reset", when,
+                                   data, status_before));
+          end else if (stage == 1 && !data[3]) begin
+            stage = 2;
+            if (data != fresh_status)
+              report_error($sformatf("%s: first fresh STATUS reads 0x%0h, expected 0x%0h", when, data, fresh_status));
+          end else if (stage == 1 && data != (STATUS_CORE_RESET | STATUS_STALE) && data != STATUS_STALE) begin
+            report_error($sformatf("%s: STATUS reads 0x%0h after core_reset showed", when, data));
+          end
+        end else if (apb_response_error) begin
+          if (stage == 0)
+            stage = 1;
+          if (data != 32'd0)
+            report_error($sformatf("refused read of 0x%03h returned 0x%08h", address, data));
+        end else if (stage == 0 && data != counter_before) begin
+          report_error($sformatf("%s: 0x%03h reads 0x%0h before core_reset shows, 0x%0h before the reset", when,
+                                 address, data, counter_before));
+        end else if (stage == 1 && data != counter_before && data != 32'd0) begin
+          report_error($sformatf("%s: 0x%03h reads 0x%0h after core_reset showed, neither 0x%0h nor 0", when, address,
+                                 data, counter_before));
+        end
+      end
+    join
+    if (stage != 2)
+      report_error($sformatf("%s: no fresh STATUS after the core reset", when));
+  endtask
+
+  task automatic test_status_reset();
+    bit          running;
+    logic [11:0] counter_address;
+    res_mode          = 1;
+    res_ready_percent = 60;
+    for (int k = 0; k < 32; k++) begin
+      running         = (k / 2) % 2 == 1;
+      counter_address = k % 2 == 0 ? STATUS_ADDRESS : ((k / 4) % 2 == 0 ? PASS_COUNT_ADDRESS : STALL_COUNT_ADDRESS);
+
+      // a job with stalls of both causes, then at rest or still enabled
+      set_gaps(0, 30, -1);
+      if (running) begin
+        configure(4, 128, 2);
+        add_job(4, 128, 2, 2, 0, 0);
+        set_offer_limits(UNLIMITED, UNLIMITED);
+        enable_job();
+        wait_results(20000);
+      end else begin
+        run_job(4, 128, 2, 2, 0, 0);
+      end
+      set_gaps(0, 0, -1);
+
+      read_through_core_reset(20.0 + 2.5 * (k / 2) + 0.001 * random_range(0, 999), counter_address, running);
+      if (running)
+        disable_job();
+      apb_expect(PASS_COUNT_ADDRESS, 32'h0);
+      apb_expect(STALL_COUNT_ADDRESS, 32'h0);
+    end
+    run_job(3, 64, 1, 2, 0, 0);
+  endtask
+
+  // 3-BIT PASS BOUNDARY
+
+  task automatic test_three_bit_boundary();
+    int          lengths[3];
+    int          widths[3];
+    int          pass_length;
+    real         clk_offset;
+    realtime     enable_edge;
+    logic [31:0] inputs_before;
+    lengths = '{32, 64, 96};
+    widths  = '{2, 4, 8};
+    res_mode = 0;
+
+    // Every source offers from before the enable, so no stall is due. The enable's pclk edge steps over two clk
+    // cycles to start the job in both phases of the rings' read cycles.
+    start_cause_regime(CAUSE_ANY);
+    for (int n = 0; n < 3; n++)
+      for (int phase = 0; phase < 8; phase++) begin
+        configure(3, lengths[n], 1);
+        add_job(3, lengths[n], 1, 2, 0, 0);
+        set_offer_limits(UNLIMITED, UNLIMITED);
+        clk_offset = (0.1 + 0.25 * phase) * period_ns;
+        place_pclk_rise(20.0, clk_offset, enable_edge);
+        inputs_before = last_inputs;
+        enable_job();
+        finish_job(5000);
+        take_snapshot();
+        if (last_stall_step != 0 || last_inputs != inputs_before)
+          report_error($sformatf("3-bit job of length %0d, pclk %.2f ns after an even clk edge: %s %0d and %0d",
+                                 lengths[n], clk_offset, "STALL_COUNT and INPUT_WAIT_COUNT stepped", last_stall_step,
+                                 last_inputs - inputs_before));
+      end
+
+    // the other widths
+    for (int w = 0; w < 3; w++)
+      for (int phase = 0; phase < 4; phase++) begin
+        configure(widths[w], 64, 1);
+        add_job(widths[w], 64, 1, 2, 0, 0);
+        set_offer_limits(UNLIMITED, UNLIMITED);
+        clk_offset = (0.3 + 0.5 * phase) * period_ns;
+        place_pclk_rise(20.0, clk_offset, enable_edge);
+        enable_job();
+        finish_job(5000);
+        take_snapshot();
+        if (last_stall_step != 0)
+          report_error($sformatf("%0d-bit job, pclk %.2f ns after an even clk edge: STALL_COUNT stepped %0d",
+                                 widths[w], clk_offset, last_stall_step));
+      end
+
+    // long 3-bit jobs under four result holds of six passes each, which may count result stalls only
+    start_cause_regime(CAUSE_RESULT);
+    pass_length = pass_takes(3, 1504);
+    for (int job = 0; job < 2; job++) begin
+      configure(3, 1504, 1);
+      add_job(3, 1504, 1, 26, 0, 0);
+      set_offer_limits(UNLIMITED, UNLIMITED);
+      place_pclk_rise(20.0, (0.4 + job) * period_ns, enable_edge);
+      enable_job();
+      for (int hold = 0; hold < 4; hold++) begin
+        repeat (2 * pass_length) @(posedge clk);
+        res_mode = 3;
+        repeat (6 * pass_length) @(posedge clk);
+        res_mode = 0;
+      end
+      finish_job(40000);
+      take_snapshot();
+    end
+    expect_regime_growth(1'b0, 1'b1, "3-bit passes under result holds");
+  endtask
+
+  // SIGNED ZEROS
+
+  task automatic test_zero_sign();
+    res_mode = 0;
+    run_job(8, 96, 1, 3, 0, 3);
+    run_job(4, 96, 2, 3, 0, 3);
+    res_mode          = 1;
+    res_ready_percent = 50;
+    run_job(8, 96, 3, 4, 0, 3);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1978,7 +2353,6 @@ module wde_tb;
     apb_wait_allowed    = 1'b0;
     apb_outcome_free    = 1'b0;
     apb_response_waits  = 0;
-    last_transfer_time  = 0.0;
     shadow_known        = '{1'b1, 1'b1};
     shadow_value        = '{32'd0, 32'd0};
     last_stalls         = '0;
@@ -2016,15 +2390,30 @@ module wde_tb;
     repeat (5) @(posedge pclk);
     ports_must_be_quiet = 1'b1;
 
+    // Sign-off takes at most twelve runs, so the later tests also run behind the test of their area.
     case (test_name)
       "workload":     test_workload();
       "widths":       test_widths();
-      "backpressure": test_backpressure();
-      "decode":       test_decode();
+      "backpressure": begin
+        test_backpressure();
+        test_three_bit_boundary();
+      end
+      "decode": begin
+        test_decode();
+        test_zero_sign();
+      end
       "config":       test_config();
       "stop":         test_stop();
-      "resets":       test_resets();
+      "resets": begin
+        test_resets();
+        test_presetn_start();
+        test_status_reset();
+      end
       "apb":          test_apb();
+      "presetn_start":      test_presetn_start();
+      "status_reset":       test_status_reset();
+      "three_bit_boundary": test_three_bit_boundary();
+      "zero_sign":          test_zero_sign();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
