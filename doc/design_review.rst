@@ -7,7 +7,8 @@ form of the plan, with the fix that the specification now carries and the test o
 Findings D1 and D2 come from a second reading of the plan, F1 to F3 from the review of release 1.1's
 smaller outline, E1 to E5 from the review of the release 1.2 plan (stall cause counters as an ECO), E6 to
 E10 from a reading of its specification by a reviewer who had no part in it, and E11 from a mutant that
-survived the release 1.2 bench.
+survived the release 1.2 bench. G1 to G5 come from cases run at the ports and in the views of release 1.1
+with the release 1.2 patch.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ survived the release 1.2 bench.
      - low
      - The rules are stated on differences modulo 2^32 between snapshots, and the input term covers both
        the ring and the activation window, so STALL_COUNT's difference is at most the sum of the two.
-     - ``make eco-wrap``: counts forced near 2^32 and the rules checked across the wrap
+     - ``make wrap``: counts forced near 2^32 and the rules checked across the wrap
    * - E6
      - Difference rules across a reset, simulated with the patched register file and status link and a
        model of the counts. A 40 ns rst_n pulse arrives while the copy holds STALL_COUNT
@@ -228,7 +229,7 @@ survived the release 1.2 bench.
      - low
      - The interface now bounds the snapshots to less than 2^31 clk cycles (about 2.1 s) apart and takes
        I + R without wrap, in 33 bits.
-     - ``make eco-wrap`` checks start values near 2^32. Counts forced forward by 2^31 between two
+     - ``make wrap`` checks start values near 2^32. Counts forced forward by 2^31 between two
        snapshots were not run.
    * - E11
      - The copy of the status word in the pclk domain holds while STATUS.stale is 1. A register file that
@@ -242,6 +243,53 @@ survived the release 1.2 bench.
        STALL_COUNT reads that must agree when a later STATUS read is still stale; the load condition
        inverted for the whole copy fails both seeds. The command's mutant inverts it for the running bit
        alone, which STATUS reads as 0 while stale, and it still survives (see run r26)
+   * - G1
+     - rst_n low for 40 ns over a 2-bit job at LENGTH 224, with presetn's register reset landing 2.1 to 2.6 ns
+       after rst_n rises. The enable synchronizer still held 1, pass control loaded the reset configuration
+       (WIDTH 4, LENGTH 4,096) at the next clk edge, started a job, saw the enable at 0 and waited for the
+       rest of a 4,096-element vector that no source sends. STATUS read 0x0 until the next rst_n. A pending
+       enable behind a stop hung the same way. In silicon the capture could also mix old and reset bits.
+     - high
+     - presetn clears the enable one pclk edge before it resets WIDTH, LENGTH and PASSES, and pass control
+       loads them only at the clk edge at which the synchronized enable starts a job.
+     - bench run ``resets``: presetn's register reset swept in 0.1 ns steps over a core restart and over a
+       pending enable; each case must end stopped with whole vectors, the model's results and the reset
+       configuration
+   * - G2
+     - STATUS read back to back while rst_n falls. At the first pclk edge that sees core_reset, STATUS read
+       0x4 to 0x6 (stale came one edge later). One edge earlier it could read 0x0 as a fresh copy: the core
+       reset cleared the status word while the pclk side still saw the old acknowledge level, so the word
+       changed without a handshake.
+     - medium
+     - STATUS reads stale as soon as core_reset is seen, and the status word has no reset, so it changes only
+       with an acknowledge toggle.
+     - bench run ``resets``: 32 core resets at stepped phases on a running and a stopped core, with STATUS
+       alone and in turn with PASS_COUNT or STALL_COUNT
+   * - G3
+     - WIDTH 3, LENGTH 96, every source offering before the enable. At the pass end the refill buffer and read
+       register were full, so the read slot before the last take was left unused, the next pass started with
+       one word and its third take stalled for input: one input stall per pass boundary in half the phases.
+     - medium
+     - A read may go out into a full buffer when the next take pops as it lands. A landing that a held take
+       leaves without room is refused and the word is read again. The start check stays on the first take,
+       since with three words of buffer a check over a second take would hold every pass end.
+     - bench run ``backpressure``: 3-bit jobs at 32, 64 and 96 at eight enable phases with no stall allowed,
+       and two 1,504-element jobs with result holds with no input stall allowed
+   * - G4
+     - Group sums -2, +1 and -7 with scales 2^-126, 1.5 x 2^-126 and +0 at 8 bits: the accumulator is -0 after
+       the second group, and the third product, -7 times +0, came out +0, so the result read 0x00000000.
+     - low
+     - A zero product is negative exactly when S and the scale differ in sign, S = 0 counting as positive,
+       in the RTL, the reference model and the specification.
+     - bench run ``decode``: six signed-zero cases across the lanes at 8 and 4 bits, against the model and
+       fixed words
+   * - G5
+     - The shift views held scan_en at 1, which also holds every clock gate's SE. With the kit's Liberty,
+       OpenSTA then passes no clock through the gate, so every register behind a gate had no clock in shift
+       mode and its scan links went untimed.
+     - medium
+     - The shift constraints hold the scan flops' SE pins and leave the gates' SE free.
+     - views check: every register of a shift view has a clock, with a deliberate fault
 
 Notes that are not faults
 -------------------------

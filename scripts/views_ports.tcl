@@ -35,6 +35,14 @@ if {[info exists ::env(VIEWS_ARRIVAL)]} {
     close $channel
 }
 
+# LIBERTY FILES
+# The views check times the plain views again in a stock OpenSTA, with the same files as this session.
+if {[info exists ::env(VIEWS_LIBRARIES)]} {
+    set channel [open $::env(VIEWS_LIBRARIES) w]
+    puts $channel [join $::env([string toupper $corner]_LIB_FILES) \n]
+    close $channel
+}
+
 # PORT SLACKS
 # The worst setup and hold slack through every port that is not a clock, for comparing the plain views
 # with the project's SDC.

@@ -1,9 +1,11 @@
-set usage "usage: tclsh scripts/views_sdc.tcl MODE_SDC ARRIVAL_FILE CORNER OUTPUT"
-if {[llength $argv] != 4} {
-    puts stderr $usage
-    exit 1
-}
-lassign $argv mode_sdc arrival_file corner output
+set mode_sdc $::env(VIEWS_SDC)
+set arrival_file $::env(VIEWS_ARRIVAL)
+set corner $::env(VIEWS_CORNER)
+set output $::env(VIEWS_OUTPUT)
+
+# DATABASE
+# Read only for the queries that a plain view cannot hold. No Liberty is needed for the names.
+read_db $::env(VIEWS_DB)
 
 # CLOCK ARRIVALS
 # One line per clock from the project's SDC at this corner, in ps: the mean arrival at its registers, then the
@@ -26,7 +28,9 @@ if {![array size arrival]} {
 # INTERPRETER
 # The SDC runs in an interpreter of its own, where every SDC command writes itself out as one line with its
 # words resolved, and object queries stay queries. The sign-off helper is never read. Its at_mean_arrival
-# returns a mark that the port delays replace with the budget plus the mean arrival.
+# returns a mark that the port delays replace with the budget plus the mean arrival. A query that filters or
+# holds another query runs on the database instead, and the view names the objects that it finds, because
+# each timer has its own filter language.
 set sdc [interp create]
 set lines {}
 
@@ -65,9 +69,43 @@ proc query_of {word} {
     return [lindex $::queries $index]
 }
 
+proc on_database {query} {
+    return [expr {"-filter" in $query || [lsearch -regexp $query {^@query:}] >= 0}]
+}
+
+proc database_objects {query} {
+    set words {}
+    foreach word $query {
+        if {[query_of $word] ne ""} {
+            set word [database_objects [query_of $word]]
+        }
+        lappend words $word
+    }
+    return [uplevel #0 $words]
+}
+
+# One name a line, sorted, so that a new layout changes only the lines of the objects that changed.
+proc object_names {query} {
+    set names [lsort -dictionary [lmap object [database_objects $query] {get_full_name $object}]]
+    if {![llength $names]} {
+        error "views: '$query' finds nothing in the database"
+    }
+    set text "\[[lindex $query 0] \{"
+    foreach name $names {
+        if {[regexp {[{}\\\s]} $name]} {
+            error "views: '$query' finds $name, which cannot stand in a braced list"
+        }
+        append text " \\\n    $name"
+    }
+    return "$text \\\n\}\]"
+}
+
 # A list of queries of one kind, without options, is written as one.
 proc object_text {word} {
     set query [query_of $word]
+    if {$query ne "" && [on_database $query]} {
+        return [object_names $query]
+    }
     if {$query ne ""} {
         set text [lindex $query 0]
         foreach argument [lrange $query 1 end] {

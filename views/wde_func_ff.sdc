@@ -32,42 +32,42 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 # Delays count from the mean clock arrival at the registers once the tree is built.
 # In this view they count from each clock at its port instead. At FF the register nearest
 # the mean arrival sees the clock at these times (ps), which inputs add and outputs subtract:
-# clk early 170.714 (-min), late 197.019 (-max), mean of all registers 183.867, at g_lane[1].u_lane/u_ring/read_pointer_q[1]$_SDFF_PP0_/CLK
-# pclk early 43.586 (-min), late 52.224 (-max), mean of all registers 47.923, at u_regs/copy_stall_count_q[24]$_SDFFE_PP0P_/CLK
+# clk early 163.666 (-min), late 190.866 (-max), mean of all registers 177.266, at g_lane[3].u_lane/u_mac/mu_pair_sum_q[42]$_DFF_P_/CLK
+# pclk early 49.311 (-min), late 58.035 (-max), mean of all registers 53.687, at u_regs/copy_pass_count_q[21]$_SDFFE_PP0P_/CLK
 
 # activation ingress, west
-set_input_delay -clock clk -max 847.019 [get_ports {act_valid act_data[*]}]
-set_input_delay -clock clk -min 170.714 [get_ports {act_valid act_data[*]}]
-set_output_delay -clock clk -max 452.981 [get_ports act_ready]
-set_output_delay -clock clk -min -170.714 [get_ports act_ready]
+set_input_delay -clock clk -max 840.866 [get_ports {act_valid act_data[*]}]
+set_input_delay -clock clk -min 163.666 [get_ports {act_valid act_data[*]}]
+set_output_delay -clock clk -max 459.134 [get_ports act_ready]
+set_output_delay -clock clk -min -163.666 [get_ports act_ready]
 
 # weight fill, north
-set_input_delay -clock clk -max 747.019 [get_ports {wt_valid[*] wt_data[*]}]
-set_input_delay -clock clk -min 170.714 [get_ports {wt_valid[*] wt_data[*]}]
-set_output_delay -clock clk -max 352.981 [get_ports {wt_ready[*]}]
-set_output_delay -clock clk -min -170.714 [get_ports {wt_ready[*]}]
+set_input_delay -clock clk -max 740.866 [get_ports {wt_valid[*] wt_data[*]}]
+set_input_delay -clock clk -min 163.666 [get_ports {wt_valid[*] wt_data[*]}]
+set_output_delay -clock clk -max 359.134 [get_ports {wt_ready[*]}]
+set_output_delay -clock clk -min -163.666 [get_ports {wt_ready[*]}]
 
 # results, east
-set_input_delay -clock clk -max 597.019 [get_ports res_ready]
-set_input_delay -clock clk -min 170.714 [get_ports res_ready]
-set_output_delay -clock clk -max 202.981 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -170.714 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 590.866 [get_ports res_ready]
+set_input_delay -clock clk -min 163.666 [get_ports res_ready]
+set_output_delay -clock clk -max 209.134 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -163.666 [get_ports {res_valid res_data[*]}]
 
 # APB, south
-set_input_delay -clock pclk -max 4052.224 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -min 43.586 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock pclk -max 3947.776 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock pclk -min -43.586 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock pclk -max 4058.035 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -min 49.311 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock pclk -max 3941.965 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock pclk -min -49.311 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan, south (chain 15 shifts on pclk)
-set_input_delay -clock clk -max 597.019 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 170.714 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max 202.981 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -170.714 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock pclk -max 452.224 [get_ports {scan_in[15]}]
-set_input_delay -clock pclk -min 43.586 [get_ports {scan_in[15]}]
-set_output_delay -clock pclk -max 347.776 [get_ports {scan_out[15]}]
-set_output_delay -clock pclk -min -43.586 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -max 590.866 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 163.666 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max 209.134 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -163.666 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock pclk -max 458.035 [get_ports {scan_in[15]}]
+set_input_delay -clock pclk -min 49.311 [get_ports {scan_in[15]}]
+set_output_delay -clock pclk -max 341.965 [get_ports {scan_out[15]}]
+set_output_delay -clock pclk -min -49.311 [get_ports {scan_out[15]}]
 
 # RESETS
 # rst_n is asynchronous at its pin and reaches nothing but synchronizer first stages, so its paths get a

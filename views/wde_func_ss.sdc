@@ -32,42 +32,42 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 # Delays count from the mean clock arrival at the registers once the tree is built.
 # In this view they count from each clock at its port instead. At SS the register nearest
 # the mean arrival sees the clock at these times (ps), which inputs add and outputs subtract:
-# clk early 283.434 (-min), late 335.478 (-max), mean of all registers 309.454, at u_fifo/g_slot[1].data_q[73]$_DFF_P_/CLK
-# pclk early 73.644 (-min), late 90.492 (-max), mean of all registers 82.061, at u_regs/cfg_width[3]$_SDFFE_PP0P_/CLK
+# clk early 271.678 (-min), late 323.316 (-max), mean of all registers 297.498, at g_pair[2].u_scale_acc/f2_value_q[24]$_SDFF_PP1_/CLK
+# pclk early 82.465 (-min), late 99.179 (-max), mean of all registers 90.816, at u_regs/cfg_length[10]$_SDFFE_PP0P_/CLK
 
 # activation ingress, west
-set_input_delay -clock clk -max 985.478 [get_ports {act_valid act_data[*]}]
-set_input_delay -clock clk -min 283.434 [get_ports {act_valid act_data[*]}]
-set_output_delay -clock clk -max 314.522 [get_ports act_ready]
-set_output_delay -clock clk -min -283.434 [get_ports act_ready]
+set_input_delay -clock clk -max 973.316 [get_ports {act_valid act_data[*]}]
+set_input_delay -clock clk -min 271.678 [get_ports {act_valid act_data[*]}]
+set_output_delay -clock clk -max 326.684 [get_ports act_ready]
+set_output_delay -clock clk -min -271.678 [get_ports act_ready]
 
 # weight fill, north
-set_input_delay -clock clk -max 885.478 [get_ports {wt_valid[*] wt_data[*]}]
-set_input_delay -clock clk -min 283.434 [get_ports {wt_valid[*] wt_data[*]}]
-set_output_delay -clock clk -max 214.522 [get_ports {wt_ready[*]}]
-set_output_delay -clock clk -min -283.434 [get_ports {wt_ready[*]}]
+set_input_delay -clock clk -max 873.316 [get_ports {wt_valid[*] wt_data[*]}]
+set_input_delay -clock clk -min 271.678 [get_ports {wt_valid[*] wt_data[*]}]
+set_output_delay -clock clk -max 226.684 [get_ports {wt_ready[*]}]
+set_output_delay -clock clk -min -271.678 [get_ports {wt_ready[*]}]
 
 # results, east
-set_input_delay -clock clk -max 735.478 [get_ports res_ready]
-set_input_delay -clock clk -min 283.434 [get_ports res_ready]
-set_output_delay -clock clk -max 64.522 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -min -283.434 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -max 723.316 [get_ports res_ready]
+set_input_delay -clock clk -min 271.678 [get_ports res_ready]
+set_output_delay -clock clk -max 76.684 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -min -271.678 [get_ports {res_valid res_data[*]}]
 
 # APB, south
-set_input_delay -clock pclk -max 4090.492 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -min 73.644 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock pclk -max 3909.508 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock pclk -min -73.644 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock pclk -max 4099.179 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -min 82.465 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock pclk -max 3900.821 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock pclk -min -82.465 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan, south (chain 15 shifts on pclk)
-set_input_delay -clock clk -max 735.478 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 283.434 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max 64.522 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -283.434 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock pclk -max 490.492 [get_ports {scan_in[15]}]
-set_input_delay -clock pclk -min 73.644 [get_ports {scan_in[15]}]
-set_output_delay -clock pclk -max 309.508 [get_ports {scan_out[15]}]
-set_output_delay -clock pclk -min -73.644 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -max 723.316 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 271.678 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max 76.684 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -271.678 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock pclk -max 499.179 [get_ports {scan_in[15]}]
+set_input_delay -clock pclk -min 82.465 [get_ports {scan_in[15]}]
+set_output_delay -clock pclk -max 300.821 [get_ports {scan_out[15]}]
+set_output_delay -clock pclk -min -82.465 [get_ports {scan_out[15]}]
 
 # RESETS
 # rst_n is asynchronous at its pin and reaches nothing but synchronizer first stages, so its paths get a

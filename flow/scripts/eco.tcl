@@ -30,9 +30,20 @@ proc extract_in_child {spef} {
     }
 }
 
+# A net whose pins changed since the extraction takes the placement estimate, because the SPEF would give it
+# the wires of its old pins (run r28: a repaired scan enable branch read -5.9 ps again after each repair).
 proc read_extracted {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net]} {
+            est::estimate_parasitic_net [get_nets $name]
+        }
     }
 }
 
@@ -109,13 +120,6 @@ proc split_net_loads {net group_size index_name} {
     puts "ECO slew net [get_full_name $net]: [llength $loads] loads in $groups groups"
 }
 
-# TIMING BEFORE
-# The written SDC already holds the port budgets with their reference registers from the built tree.
-set_propagated_clock [all_clocks]
-extract_in_child $::env(RESULTS_DIR)/5_2_eco_before.spef
-read_extracted $::env(RESULTS_DIR)/5_2_eco_before.spef
-report_eco_timing before
-
 # STATE BEFORE
 set masters {}
 set locations {}
@@ -123,12 +127,19 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set locations [$inst getName] [$inst getLocation]
 }
-set routed_pins {}
+set ::routed_pins {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
-        dict set routed_pins [$net getName] [net_pins $net]
+        dict set ::routed_pins [$net getName] [net_pins $net]
     }
 }
+
+# TIMING BEFORE
+# The written SDC already holds the port budgets with their reference registers from the built tree.
+set_propagated_clock [all_clocks]
+extract_in_child $::env(RESULTS_DIR)/5_2_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/5_2_eco_before.spef
+report_eco_timing before
 
 # HOLD CELL RECOVERY
 # The repair after the tree inserted its hold cells against placement estimates, 6 ps high. On extracted
@@ -220,32 +231,63 @@ proc extracted_hold_misses {margin} {
     return $misses
 }
 
-set units [$block getDbUnitsPerMicron]
-set hold_rounds 3
-set hold_cells_added 0
-for {set round 1} {1} {incr round} {
-    set misses [extracted_hold_misses $::env(ECO_HOLD_MARGIN)]
-    puts "ECO hold round $round: [llength $misses] endpoints under the margin with the extraction read again"
-    if {[llength $misses] == 0 || $round > $hold_rounds} {
-        break
-    }
-    foreach miss $misses {
-        lassign $miss pin slack
-        if {[get_property $pin is_port]} {
-            error "ECO: hold at port [get_full_name $pin] misses the margin, $slack ps"
+set ::units [$block getDbUnitsPerMicron]
+
+proc hold_rounds {rounds} {
+    set added 0
+    for {set round 1} {1} {incr round} {
+        set misses [extracted_hold_misses $::env(ECO_HOLD_MARGIN)]
+        puts "ECO hold round $round: [llength $misses] endpoints under the margin with the extraction read again"
+        if {[llength $misses] == 0 || $round > $rounds} {
+            return $added
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold \
-            -net_name hold_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-        incr hold_cells_added
-        puts [format "ECO hold round %d: delay cell ahead of %s at %.2f ps" $round [get_full_name $pin] $slack]
+        foreach miss $misses {
+            lassign $miss pin slack
+            if {[get_property $pin is_port]} {
+                error "ECO: hold at port [get_full_name $pin] misses the margin, $slack ps"
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold \
+                -net_name hold_net -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
+            incr added
+            puts [format "ECO hold round %d: delay cell ahead of %s at %.2f ps" $round [get_full_name $pin] $slack]
+        }
     }
 }
+
+set hold_cells_added [hold_rounds 3]
+
+# SETUP AFTER HOLD
+# Setup is judged as sign-off judges it, in mode func with scan_en at 0, since mode shift runs both clocks at
+# 10 ns. The flow leaves scan_en free so that the shift paths get hold repair, and that also times scan_en's
+# own test paths against the 1 ns clock crossing bound (run r28: -5.9 ps from scan_en to the register file's
+# SE pins, on wires that sizing cannot shorten). The hold repair may spend setup slack down to 0, and its
+# buffers ahead of a register also delay that register's long paths (run r28: the FP32 accumulate loop
+# from +15.0 to +4.8 ps). Setup in func under the margin after the hold rounds is therefore repaired once
+# more on the extraction, followed by the hold rounds with scan_en free again.
+set_case_analysis 0 [get_ports scan_en]
+set func_setup [sta::worst_slack_cmd max]
+if {$func_setup * 1e12 < $::env(ECO_SETUP_MARGIN)} {
+    puts [format "ECO setup after hold: %.2f ps on the extraction, repaired again" [expr {$func_setup * 1e12}]]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
+}
+unset_case_analysis [get_ports scan_en]
+if {$func_setup * 1e12 < $::env(ECO_SETUP_MARGIN)} {
+    incr hold_cells_added [hold_rounds 2]
+}
 set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set free_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set_case_analysis 0 [get_ports scan_en]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-puts [format "ECO hold: %d delay cells added; worst hold %.2f ps, worst setup %.2f ps on the extraction" \
-    $hold_cells_added $worst_hold $worst_setup]
+if {$worst_setup < 0} {
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+}
+unset_case_analysis [get_ports scan_en]
+puts [format "ECO hold: %d delay cells added; worst hold %.2f ps, worst setup %.2f ps in func (%.2f ps with scan_en free) on the extraction" \
+    $hold_cells_added $worst_hold $worst_setup $free_setup]
 if {$worst_hold < 0 || $worst_setup < 0} {
+    report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1
     error [format "ECO: hold %.2f ps or setup %.2f ps missed after the hold rounds" $worst_hold $worst_setup]
 }
 report_eco_timing "after repair"
@@ -300,7 +342,7 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    if {![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [net_pins $net]} {
         dict set changed_nets $name $net
         incr repinned_nets
     }

@@ -5,7 +5,8 @@ import sys
 SDC_VIEWS = tuple(f"wde_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in ("ss", "ff"))
 SLACKS = tuple(f"logs/slacks_{sdc}_{mode}_{corner}.txt" for sdc in ("project", "plain") for mode in ("func", "shift")
                for corner in ("ss", "ff"))
-VIEWS = ("wde.lef", "wde_ss.lib", "wde_ff.lib", "wde.v", "insertion_ss.txt") + SDC_VIEWS + SLACKS
+LIBRARIES = tuple(f"logs/libraries_{corner}.txt" for corner in ("ss", "ff"))
+VIEWS = ("wde.lef", "wde_ss.lib", "wde_ff.lib", "wde.v", "insertion_ss.txt") + SDC_VIEWS + SLACKS + LIBRARIES
 
 
 def replace(text, pattern, replacement, flags=0):
@@ -89,6 +90,11 @@ def foreign_command(text):
                    r"\1report_checks -from [get_ports rst_n]\n", re.M)
 
 
+def held_scan_enable(text):
+    return replace(text, r"^set_case_analysis 1 \[get_pins \{.*?\n\}\]$", "set_case_analysis 1 [get_ports scan_en]",
+                   re.S | re.M)
+
+
 def slack_drift(text):
     return replace(text, r"^(act_valid )(\S+)", lambda found: f"{found.group(1)}{float(found.group(2)) + 1.0:.6f}", re.M)
 
@@ -111,6 +117,7 @@ FAULTS = {
     "bracket_expr": ("wde_func_ss.sdc", bracket_expr, None),
     "foreign_command": ("wde_shift_ss.sdc", foreign_command, None),
     "slack_drift": ("logs/slacks_plain_func_ss.txt", slack_drift, None),
+    "held_scan_enable": ("wde_shift_ss.sdc", held_scan_enable, None),
 }
 
 
