@@ -351,17 +351,18 @@ The figures and the runs that gave them are in the run records.
 Release 1.1 maps the same RTL with Yosys's own ABC pass and the ABC delay script, except the three pair
 units, which keep release 1.0's mapping because the pass slowed their FP32 accumulate loop (run r17). This
 gives 66,012 cells, against 81,215 for release 1.0, still the nearer of the two lane counts to the plan.
+With the stall cause counters and the repairs the same mapping gives 67,757 cells (run r28).
 
 Floorplan
 ---------
 
 The outline is a rectangle at 1.5:1, long side north-south, sized so that cells and macros fill 52% of the
 core at the floorplan. The floorplan script derives the die from the synthesized area, so the outline
-follows the netlist. In release 1.1 the floorplan reads 15,189.2 um2 (8,166.8 um2 of standard cells plus
-7,022.4 um2 of macros: six 16.72 x 42.0 um rings and two 16.72 x 84.0 um banks), which gives a core of
-139.536 x 209.520 um and a die of 141.696 x 211.680 um (29,994 um2). Release 1.0's netlist gave a core of
-145.584 x 218.160 um and a die of 147.744 x 220.320 um (32,551 um2). The figures of each run are in the run
-records.
+follows the netlist. For the current sources (run r28) the floorplan reads 15,419.2 um2 (8,396.8 um2 of
+standard cells plus 7,022.4 um2 of macros: six 16.72 x 42.0 um rings and two 16.72 x 84.0 um banks), which
+gives a core of 140.616 x 211.140 um and a die of 142.776 x 213.300 um (30,454 um2). Release 1.1's netlist
+gave a core of 139.536 x 209.520 um and a die of 29,994 um2, and release 1.0's a die of 32,551 um2. The
+figures of each run are in the run records.
 
 * North half: the ring array, three pair columns. Each has a channel on its west side and the two SRAMs of
   its lanes stacked on its east side, pins (the left edge, M4) facing the channel. Ring control, read

@@ -34,3 +34,4 @@ both corners as the flow reports it. Area is the standard-cell area without fill
    "r25", "1ced465 (g6); 08ed3ae and later (g7 to g9, stopped)", "release 1.2 ECO on r24's database: make eco, signoff run signoff/wde_eco.toml (SIGNOFF FAIL, 23 passed)", "-206.8 (sign-off, g6)", "-1,390 (sign-off, g6)", "-42.8 (sign-off, FF, g6)", "0", "22 (sign-off, g6)", "9,560", "r25_eco_builds.rst"
    "r26", "this record's commit (g25; g10 to g24 scratch)", "release 1.2 ECO: make eco on r24's database, views, signoff run signoff/wde_eco.toml --record (SIGNOFF PASS, 30 passed), project checks (clock-report skew 72.9 ps, open)", "+15.2 (sign-off)", "0", "+5.1 (sign-off, FF)", "0", "0 (sign-off)", "9,564", "r26_eco_closure.rst"
    "r27", "this record's commit (g40; g33, g38 routed and g27 to g39 placement only, scratch)", "release 1.2 ECO clock: make eco, views, signoff run signoff/wde_eco.toml (g33 FAIL, g38 FAIL, g40 SIGNOFF PASS 30 passed, --record), project checks (clock-report g33 64.5, g38 62.9, g40 36.0 ps)", "+4.7 (sign-off, g40)", "0", "+4.9 (sign-off, TT, g40)", "0", "0 (sign-off)", "9,564", "r27_eco_clock_branch.rst"
+   "r28", "801816a for the flow; ECO and final stages of d8817ef", "the block laid out anew from its repaired sources: make final, the routed ECO stage four times (builds A to C), make signoff-config (build B: DRC V8.AUX.1; build C: SIGNOFF PASS, 30 passed)", "+11.7 (sign-off)", "0", "+2.8 (sign-off, FF)", "0", "0 (sign-off)", "9,545", "r28_new_layout.rst"
