@@ -210,13 +210,13 @@ scheme = "qualified"
 from = ["u_status.status_word"]
 to = ["u_regs.copy_pass_count_q", "u_regs.copy_running_q", "u_regs.copy_stall_count_q", "u_regs.copy_stopped_q",
       "u_regs.copy_input_wait_count_q", "u_regs.copy_result_wait_count_q"]
-reason = "the core's status word changes only with the acknowledge toggle, and the APB side loads it two pclk edges after the synchronized toggle"
+reason = "the core's status word changes with the acknowledge toggle, and the APB side loads it two pclk edges after the synchronized toggle; in this design a core reset also clears the word while the old acknowledge level still qualifies it, which the sources after this ECO mend"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_width", "u_regs.cfg_passes", "u_regs.cfg_length"]
 to = ["u_ctrl.width_code", "u_ctrl.passes_last", "u_ctrl.groups_last", "u_ctrl.vector_beats_last"]
-reason = "the configuration registers cannot change while the core is running or the enable is 1, and the core loads them only when the synchronized enable starts a job"
+reason = "a write to the configuration needs the enable at 0 and the core stopped, and the core loads it when the synchronized enable starts a job; presetn changes the enable and the configuration at the same pclk edge, so in this design a start in the synchronizer's delay can load a changing configuration, which the sources after this ECO mend"
 
 # STRUCTURE
 [[allow]]
