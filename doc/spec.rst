@@ -223,11 +223,11 @@ on the D side of ``stall_q``, and the ``stall_q`` net gains no pin.
 Two cause registers are loaded from the rebuilt terms at the edge that loads ``stall_q``, so a cause
 register at 1 implies ``stall_q`` at 1 in the same cycle. Each cause count steps with its register, at the
 same edge as STALL_COUNT. Assertions in the RTL check that the copy equals ``stall_q`` and that a cause
-register never stands at 1 without it. The status word grows from 66 to 130 bits, with the two counts at the
+register never stands at 1 without it. The status word has 130 bits, with the two counts at the
 top, and crosses through the same handshake. The APB side keeps a copy of both counts with the others and a
 shadow of each, loaded by an accepted STALL_COUNT read.
 
-The change adds three flops beside ``stall_q``, 64 counter flops and 64 held-word flops on clk, and 64 copy
+The cause counting takes three flops beside ``stall_q``, 64 counter flops and 64 held-word flops on clk, and 64 copy
 and 64 shadow flops on pclk.
 
 Pass start
