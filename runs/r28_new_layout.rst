@@ -148,6 +148,14 @@ Path classes (``make path-classes``, worst setup at SS in func, ps): ingress 55.
 result_ports 121.0, apb 5,150.7, hold in func and shift 2.8. Against r24, sram_in lost 165 ps and
 stall_gate 92 ps: a ring read now also depends on the next take's pops, and ``stall_q`` selects them.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 2f410fc, with an empty HOME, ran ``make ci`` to its end in 16
+minutes (20:29 to 20:45): the function checks (lock not applicable outside the parent folder), placement,
+``make wrap test-wrap``, the placed checks and their faults, and ``signoff run --early`` (``SIGNOFF PARTIAL``,
+4 passed).
+
 Not run, or open
 ----------------
 
